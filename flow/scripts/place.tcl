@@ -1,0 +1,118 @@
+set script_dir [file dirname [info script]]
+source $script_dir/settings.tcl
+
+read_db $build_dir/3_pdn.odb
+set block [ord::get_db_block]
+set corner SS
+source $script_dir/read_liberty.tcl
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# global placement, pins, then timing-driven placement
+global_placement -skip_io -density $place_density
+source $script_dir/pin_constraints.tcl
+place_pins -hor_layers M4 -ver_layers M5 {*}$pin_excludes
+global_placement -timing_driven -routability_driven -density $place_density
+
+if {[file exists $script_dir/scan_stitch.tcl]} {
+  source $script_dir/scan_stitch.tcl
+}
+
+# electrical repair
+# The functional SDC holds scan_en and test_mode by case analysis, and the repair leaves
+# constant nets alone, so they are released while it buffers their fanout.
+estimate_parasitics -placement
+buffer_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $build_dir/4_place.odb
+
+# utilization
+report_design_area
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  incr cell_count
+}
+puts [format "placed cells %d, cell area %.1f um2" $cell_count $cell_area]
+
+# density map
+# Bins of 10.8 um, cell area over the row area in each bin, north at the top.
+set bin [ord::microns_to_dbu 10.8]
+set core [$block getCoreArea]
+set columns [expr {([$core dx] + $bin - 1) / $bin}]
+set bin_rows [expr {([$core dy] + $bin - 1) / $bin}]
+array set row_area {}
+array set used_area {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] - [$core yMin]) / $bin}]
+  for {set x 0} {$x < $columns} {incr x} {
+    set low [expr {max([$box xMin], [$core xMin] + $x * $bin)}]
+    set high [expr {min([$box xMax], [$core xMin] + ($x + 1) * $bin)}]
+    if {$high > $low} {
+      set key $x,$y
+      set row_area($key) [expr {[info exists row_area($key)] ? $row_area($key) + ($high - $low) * [$box dy] : ($high - $low) * double([$box dy])}]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  set used_area($key) [expr {[info exists used_area($key)] ? $used_area($key) + $area : $area}]
+}
+set density_file [open $build_dir/reports/4_place_density.txt w]
+set peak 0.0
+for {set y [expr {$bin_rows - 1}]} {$y >= 0} {incr y -1} {
+  set line ""
+  for {set x 0} {$x < $columns} {incr x} {
+    if {![info exists row_area($x,$y)] || $row_area($x,$y) < 0.25 * $bin * $bin} {
+      append line "   ."
+      continue
+    }
+    set used [expr {[info exists used_area($x,$y)] ? $used_area($x,$y) : 0.0}]
+    set percent [expr {100.0 * $used / $row_area($x,$y)}]
+    set peak [expr {max($peak, $percent)}]
+    append line [format " %3.0f" $percent]
+  }
+  puts $density_file $line
+}
+close $density_file
+puts "placement density by 10.8 um bin (%), north at the top:"
+puts [exec cat $build_dir/reports/4_place_density.txt]
+puts [format "peak bin density %.0f%%" $peak]
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 1
+report_wns
+report_tns
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the late change period, through the SDC's own period variable
+set ::CLK_CORE_PERIOD 1041.7
+read_sdc $::env(SDC)
+puts "clk_core at 1041.7 ps:"
+report_checks -path_delay max -group_path_count 1
+report_wns
+report_tns

@@ -1,0 +1,425 @@
+import argparse
+import math
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION = (50.0, 54.0)
+ASPECT = (1.5, 1.7)
+PIN_CHANNEL = (16.0, 20.0)
+SHORT_ROW_UM = 14.0
+PIN_LAYERS = {"M4", "M5"}
+SIGNAL_TOP = "M7"
+POWER_LAYERS = {"M8", "M9"}
+SCAN_CHAINS = 16
+RAM = "fakeram_256x128"
+TABLE = "fakeram7_256x32"
+NORTH_ORIENTS = {"R0", "MY"}
+SOUTH_ORIENTS = {"MX", "R180"}
+# orientations that put a fakeram's pin edge on its east side
+PINS_EAST = {"MY", "R180"}
+
+failures = []
+
+
+def report(ok, item, message):
+    print(f"{'PASS' if ok else 'FAIL'} {item}: {message}")
+    if not ok:
+        failures.append(item)
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if not match:
+            continue
+        name, value = match.groups()
+        expression = re.fullmatch(r"\[expr\s*\{([0-9.+\-*/() ]+)\}\]", value)
+        if expression:
+            settings[name] = eval(expression.group(1), {"__builtins__": {}})
+        else:
+            settings[name] = value.strip("{}")
+    return settings
+
+
+def netlist_area(path, masters):
+    """Cell and macro area of a structural netlist, descending into its own modules."""
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+    modules = {}
+    for match in re.finditer(r"\bmodule\s+(\S+?)\s*[(#;].*?\bendmodule\b", text, re.S):
+        body = match.group(0)
+        cells = re.findall(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(",
+                           body, re.M | re.S)
+        modules[match.group(1)] = [master for master, _ in cells]
+    if "ssa" not in modules:
+        raise RuntimeError(f"no module ssa in {path}")
+
+    def area(module, depth=0):
+        if depth > 50:
+            raise RuntimeError("module recursion in netlist")
+        total = 0.0
+        for master in modules[module]:
+            if master in masters:
+                total += masters[master]
+            elif master in modules:
+                total += area(master, depth + 1)
+            elif master not in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+                raise RuntimeError(f"cell {master} of module {module} is neither a library cell nor a module")
+        return total
+
+    return area("ssa")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--db", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--flow", required=True)
+    args = parser.parse_args()
+
+    for path in (args.db, args.netlist, args.settings):
+        if not os.path.isfile(path):
+            raise RuntimeError(f"missing input {path}")
+    settings = read_settings(args.settings)
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.db)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+
+    def um(value):
+        return value / dbu
+
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    core_width = um(core.dx())
+    core_height = um(core.dy())
+
+    masters = {}
+    for library in db.getLibs():
+        for master in library.getMasters():
+            masters[master.getName()] = um(master.getWidth()) * um(master.getHeight())
+
+    # starting utilization and aspect ratio
+    synthesized = netlist_area(args.netlist, masters)
+    utilization = 100.0 * synthesized / (core_width * core_height)
+    report(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization",
+           f"synthesized area {synthesized:.1f} um2 in a core of {core_width:.3f} x {core_height:.3f} um "
+           f"gives {utilization:.1f}% (target 52 +/- 2)")
+    aspect = core_height / core_width
+    report(ASPECT[0] <= aspect <= ASPECT[1], "aspect", f"core height over width {aspect:.3f} (target 1.6 +/- 0.1)")
+    setting_ok = abs(float(settings.get("core_utilization", 0)) - 0.52) < 1e-6 and \
+        abs(float(settings.get("core_aspect", 0)) - 1.6) < 1e-6
+    report(setting_ok, "outline settings",
+           f"core_utilization {settings.get('core_utilization')}, core_aspect {settings.get('core_aspect')}")
+
+    # macros
+    insts = list(block.getInsts())
+    rams = [inst for inst in insts if inst.getMaster().getName() == RAM]
+    tables = [inst for inst in insts if inst.getMaster().getName() == TABLE]
+    report(len(rams) == 12 and len(tables) == 1, "macro count",
+           f"{len(rams)} {RAM} and {len(tables)} {TABLE}")
+    if len(rams) != 12 or len(tables) != 1:
+        raise RuntimeError("macro count is wrong, no further macro checks")
+    middle = (core.yMin() + core.yMax()) / 2
+    north = sorted([r for r in rams if r.getBBox().yMin() > middle], key=lambda r: r.getBBox().xMin())
+    south = sorted([r for r in rams if r.getBBox().yMin() <= middle], key=lambda r: r.getBBox().xMin())
+    report(len(north) == 6 and len(south) == 6, "macro rows", f"{len(north)} north, {len(south)} south")
+
+    for row_name, row, allowed, edge in (("north", north, NORTH_ORIENTS, core.yMax()),
+                                         ("south", south, SOUTH_ORIENTS, core.yMin())):
+        orients = [str(r.getOrient()) for r in row]
+        report(all(o in allowed for o in orients), f"orientation {row_name}",
+               f"{' '.join(orients)} (allowed {' '.join(sorted(allowed))})")
+        distance = max(abs((r.getBBox().yMax() if row_name == "north" else r.getBBox().yMin()) - edge) for r in row)
+        report(um(distance) <= 0.5, f"edge {row_name}", f"macros lie within {um(distance):.3f} um of the core edge")
+        facing = []
+        for left, right in zip(row[0::2], row[1::2]):
+            channel = um(right.getBBox().xMin() - left.getBBox().xMax())
+            faces = str(left.getOrient()) in PINS_EAST and str(right.getOrient()) not in PINS_EAST
+            facing.append(faces and PIN_CHANNEL[0] <= channel <= PIN_CHANNEL[1])
+            report(faces and PIN_CHANNEL[0] <= channel <= PIN_CHANNEL[1], f"pin channel {row_name}",
+                   f"{left.getName()} {left.getOrient()} and {right.getName()} {right.getOrient()}, "
+                   f"channel {channel:.3f} um (pins must face, {PIN_CHANNEL[0]:.0f} to {PIN_CHANNEL[1]:.0f} um)")
+
+    table = tables[0]
+    box = table.getBBox()
+    in_band = box.yMin() >= max(r.getBBox().yMax() for r in south) and \
+        box.yMax() <= min(r.getBBox().yMin() for r in north)
+    east = box.xMin() > core.xMin() + 0.75 * core.dx()
+    report(in_band and east, "table", f"{table.getName()} at {um(box.xMin()):.3f} {um(box.yMin()):.3f}, "
+           f"in the logic band near the east edge")
+
+    # keep-outs: halos, no cell or row inside them, blocked gaps between pair backs
+    halo_setting = float(settings.get("macro_halo", 0))
+    cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+    for macro in rams + tables:
+        halo = macro.getHalo()
+        box = macro.getBBox()
+        if halo is None:
+            report(False, "halo", f"{macro.getName()} has no halo")
+            continue
+        keep = odb.Rect(box.xMin() - halo.xMin(), box.yMin() - halo.yMin(),
+                        box.xMax() + halo.xMax(), box.yMax() + halo.yMax())
+        size_ok = min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) >= round(halo_setting * dbu)
+        intruders = [c.getName() for c in cells if c.isPlaced()
+                     and c.getBBox().xMax() > keep.xMin() and c.getBBox().xMin() < keep.xMax()
+                     and c.getBBox().yMax() > keep.yMin() and c.getBBox().yMin() < keep.yMax()]
+        rows = [r for r in block.getRows() if r.getBBox().xMax() > keep.xMin() and r.getBBox().xMin() < keep.xMax()
+                and r.getBBox().yMax() > keep.yMin() and r.getBBox().yMin() < keep.yMax()]
+        report(size_ok and not intruders and not rows, "keep-out",
+               f"{macro.getName()} halo {um(halo.xMin()):.2f} um, {len(intruders)} cells and {len(rows)} rows inside"
+               + (f" (first {intruders[0]})" if intruders else ""))
+    blockages = [b.getBBox() for b in block.getBlockages() if not b.isSoft()]
+    for row in (north, south):
+        for west, east_macro in zip(row[1:-1:2], row[2::2]):
+            gap = odb.Rect(west.getBBox().xMax(), west.getBBox().yMin(), east_macro.getBBox().xMin(),
+                           west.getBBox().yMax())
+            covered = gap.dx() == 0 or any(b.xMin() <= gap.xMin() and b.xMax() >= gap.xMax() and
+                                           b.yMin() <= gap.yMin() and b.yMax() >= gap.yMax() for b in blockages)
+            report(covered, "back gap", f"{west.getName()} to {east_macro.getName()}, {um(gap.dx()):.3f} um, "
+                   f"{'under a placement blockage' if covered else 'not blocked'}")
+    short_rows = [r for r in block.getRows() if um(r.getBBox().dx()) < SHORT_ROW_UM]
+    report(not short_rows, "short rows", f"{len(short_rows)} rows under {SHORT_ROW_UM:.0f} um")
+
+    # pins by side
+    logic_low = max(r.getBBox().yMax() for r in south)
+    logic_high = min(r.getBBox().yMin() for r in north)
+    m7 = tech.findLayer("M7")
+    bands = sorted([o.getBBox() for o in block.getObstructions() if o.getBBox().getTechLayer() == m7],
+                   key=lambda b: b.xMin())
+    wrong = []
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        if name.startswith("fig_"):
+            side = "west"
+        elif name.startswith("shot_"):
+            side = "east"
+        else:
+            side = "south"
+        boxes = [b for pin in bterm.getBPins() for b in pin.getBoxes()]
+        if not boxes:
+            wrong.append(f"{name} unplaced")
+            continue
+        count += 1
+        for b in boxes:
+            layer = b.getTechLayer().getName()
+            at = {"west": b.xMin() == die.xMin(), "east": b.xMax() == die.xMax(),
+                  "south": b.yMin() == die.yMin()}[side]
+            if side in ("west", "east"):
+                at = at and b.yMin() >= logic_low and b.yMax() <= logic_high
+            else:
+                at = at and not any(b.xMax() > band.xMin() and b.xMin() < band.xMax() for band in bands)
+            if not at or layer not in PIN_LAYERS:
+                wrong.append(f"{name} on {layer} at {um(b.xMin()):.3f} {um(b.yMin()):.3f}")
+    report(not wrong, "pin sides", f"{count} signal pins, {len(wrong)} off their edge, layer or span"
+           + (f" (first: {wrong[0]})" if wrong else ""))
+
+    # M7 reservation
+    track_grid = block.findTrackGrid(m7)
+    if track_grid is None:
+        raise RuntimeError("no M7 track grid")
+    tracks = sorted(track_grid.getGridX())
+    half = m7.getWidth() // 2
+    core_tracks = sum(1 for x in tracks if core.xMin() <= x <= core.xMax())
+    needed = math.ceil(core_tracks * float(settings.get("m7_reserved_fraction", 0)) - 1e-9)
+    needed = max(needed, math.ceil(core_tracks / 3))
+    in_bands = [sum(1 for x in tracks if x - half >= b.xMin() and x + half <= b.xMax()) for b in bands]
+    widths = sorted({b.xMax() - b.xMin() for b in bands})
+    report(len(bands) == 6 and len(widths) == 1, "m7 band shape",
+           f"{len(bands)} bands, widths {' '.join(f'{um(w):.3f}' for w in widths)} um")
+    report(sum(in_bands) >= needed, "m7 band tracks",
+           f"bands hold {' + '.join(map(str, in_bands))} = {sum(in_bands)} M7 tracks, one third of the "
+           f"core's {core_tracks} is {needed}")
+    for band in bands:
+        over = [r for r in rams if r.getBBox().xMin() <= band.xMin() and band.xMax() <= r.getBBox().xMax()]
+        full = band.yMin() <= core.yMin() and band.yMax() >= core.yMax()
+        report(len(over) == 2 and full, "m7 band place",
+               f"{um(band.xMin()):.3f} to {um(band.xMax()):.3f} um over {len(over)} macro bodies, "
+               f"{'full' if full else 'partial'} height")
+    intruding = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for b in swire.getWires():
+                if b.isVia():
+                    via = b.getBlockVia() or b.getTechVia()
+                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                else:
+                    layers = {b.getTechLayer().getName()}
+                if "M7" in layers and any(b.xMax() > band.xMin() and b.xMin() < band.xMax() for band in bands):
+                    intruding.append(f"{net.getName()} {'/'.join(sorted(layers))} at {um(b.xMin()):.3f}")
+        wire = net.getWire()
+        if wire is not None:
+            for x_low, x_high, layer in wire_boxes(wire):
+                if layer == "M7" and any(x_high > band.xMin() and x_low < band.xMax() for band in bands):
+                    intruding.append(f"{net.getName()} M7 wire at {um(x_low):.3f}")
+    report(not intruding, "m7 band clear", f"{len(intruding)} block shapes on M7 inside a band"
+           + (f" (first: {intruding[0]})" if intruding else ""))
+
+    # routing layers
+    signal_top = str(settings.get("signal_layers", "")).split("-")[-1]
+    clock_top = str(settings.get("clock_layers", "")).split("-")[-1]
+    power = set(str(settings.get("power_layers", "")).split())
+    report(signal_top == SIGNAL_TOP and clock_top == SIGNAL_TOP and power == POWER_LAYERS, "layer settings",
+           f"signal {settings.get('signal_layers')}, clock {settings.get('clock_layers')}, "
+           f"power {settings.get('power_layers')}")
+    top_level = tech.findLayer(SIGNAL_TOP).getRoutingLevel()
+    max_level = block.getMaxRoutingLayer()
+    report(0 < max_level <= top_level, "routing layers", f"block top routing level {max_level} (M7 is {top_level})")
+    misplaced = []
+    for net in block.getNets():
+        supply = net.getSigType() in ("POWER", "GROUND")
+        for swire in net.getSWires():
+            for b in swire.getWires():
+                layer = None if b.isVia() else b.getTechLayer().getName()
+                if layer in POWER_LAYERS and not supply:
+                    misplaced.append(f"{net.getName()} on {layer}")
+        if not supply and net.getWire() is not None:
+            for _, _, layer in wire_boxes(net.getWire()):
+                if tech.findLayer(layer).getRoutingLevel() > top_level:
+                    misplaced.append(f"{net.getName()} on {layer}")
+    supply_pins = {b.getTechLayer().getName() for net in ("VDD", "VSS") if block.findNet(net)
+                   for bterm in block.findNet(net).getBTerms() for pin in bterm.getBPins() for b in pin.getBoxes()}
+    report(not misplaced and supply_pins == {"M9"}, "power layers",
+           f"{len(misplaced)} signal shapes on M8 or M9, supply pins on {' '.join(sorted(supply_pins)) or 'nothing'}")
+
+    # scan
+    flops = [c for c in cells if re.match(r"(DFF|SDF)", c.getMaster().getName())]
+    scan = [c for c in flops if c.getMaster().getName().startswith("SDF")]
+    # flops with an asynchronous set or reset have no scan twin
+    plain = [c for c in flops if re.match(r"DFF[HL]Q", c.getMaster().getName())]
+    share = 100.0 * len(scan) / len(flops) if flops else 0.0
+    if os.path.isfile(os.path.join(args.flow, "scan_swap.tcl")):
+        report(flops and not plain, "scan share",
+               f"{len(scan)} of {len(flops)} flops are scan flops ({share:.2f}%), "
+               f"{len(plain)} without an asynchronous pin left unswapped")
+    else:
+        print(f"NOT JUDGED scan share: the flow has no scan_swap.tcl yet ({len(scan)} of {len(flops)} "
+              f"flops are scan flops)")
+    if os.path.isfile(os.path.join(args.flow, "scan_stitch.tcl")):
+        check_chains(block, scan)
+    else:
+        print("NOT JUDGED scan chains: the flow has no scan_stitch.tcl yet")
+
+
+def wire_boxes(wire):
+    """x extent and layer of each segment, via and patch of a routed net."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    boxes = []
+    layer = None
+    last_x = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            last_x = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x = decoder.getPoint()[0]
+            low, high = (x, x) if last_x is None else (min(x, last_x), max(x, last_x))
+            half = layer.getWidth() // 2
+            boxes.append((low - half, high + half, layer.getName()))
+            last_x = x
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            for via_box in via.getBoxes():
+                via_layer = via_box.getTechLayer()
+                if via_layer is not None and via_layer.getType() == "ROUTING" and last_x is not None:
+                    boxes.append((last_x + via_box.xMin(), last_x + via_box.xMax(), via_layer.getName()))
+            layer = via.getTopLayer() if via.getBottomLayer() == layer else via.getBottomLayer()
+        elif opcode == odb.dbWireDecoder.RECT:
+            rect = decoder.getRect()
+            boxes.append((last_x + rect[0], last_x + rect[2], layer.getName()))
+    return boxes
+
+
+BUFFERS = re.compile(r"(BUF|INV|HB)")
+
+
+def follow(start, seen):
+    """Scan inputs and output ports reachable from a net through buffers, inverters and lockups."""
+    found = []
+    stack = [start]
+    while stack:
+        net = stack.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            name = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SI" and name.startswith("SDF"):
+                found.append(inst)
+            elif BUFFERS.match(name) or name.startswith("DLL"):
+                for out in inst.getITerms():
+                    if out.isOutputSignal():
+                        stack.append(out.getNet())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                found.append(bterm)
+    return found
+
+
+def check_chains(block, scan):
+    chains = []
+    on_chain = set()
+    problems = []
+    for index in range(SCAN_CHAINS):
+        bterm = block.findBTerm(f"scan_in[{index}]")
+        if bterm is None:
+            problems.append(f"no port scan_in[{index}]")
+            continue
+        length = 0
+        net = bterm.getNet()
+        ends = None
+        for _ in range(len(scan) + 1):
+            nexts = follow(net, set())
+            flops = [n for n in nexts if isinstance(n, odb.dbInst)]
+            ports = [n for n in nexts if isinstance(n, odb.dbBTerm) and n.getName().startswith("scan_out")]
+            if len(flops) == 1:
+                flop = flops[0]
+                if flop.getId() in on_chain:
+                    problems.append(f"{flop.getName()} on two chains")
+                    break
+                on_chain.add(flop.getId())
+                length += 1
+                net = next(i.getNet() for i in flop.getITerms() if i.isOutputSignal())
+                continue
+            if not flops and len(ports) == 1:
+                ends = ports[0].getName()
+            else:
+                problems.append(f"chain from scan_in[{index}] forks or stops after {length} flops")
+            break
+        chains.append((index, length, ends))
+    unchained = len(scan) - len(on_chain)
+    lengths = [length for _, length, _ in chains]
+    report(not problems and unchained == 0 and all(end for _, _, end in chains), "scan chains",
+           f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+           f"{unchained} scan flops on no chain" + (f" (first: {problems[0]})" if problems else ""))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+        status = 1 if failures else 0
+        print(f"floorplan check failed: {', '.join(dict.fromkeys(failures))}" if failures else
+              "floorplan check passed")
+    except Exception as error:
+        print(f"FAIL check: {error}")
+        status = 1
+    sys.stdout.flush()
+    os._exit(status)

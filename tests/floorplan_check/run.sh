@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# The floorplan check passes the placed database and rejects a copy whose six M7
+# bands are each one track narrower.
+set -euo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
+cd "$root"
+db=${DB:-build/ssa/4_place.odb}
+netlist=${NETLIST:-$(find build/ssa/synth -name 1_2_yosys.v 2>/dev/null | head -n 1)}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+check() {
+  openroad -python scripts/check_floorplan.py --db "$1" --netlist "$netlist" \
+    --settings flow/scripts/settings.tcl --flow flow/scripts > "$2" 2>&1
+}
+
+if ! check "$db" "$work/placed.log"; then
+  cat "$work/placed.log"
+  echo "FAIL: the check rejects the placed database"
+  exit 1
+fi
+
+openroad -python tests/floorplan_check/narrow_bands.py "$db" "$work/narrow.odb" > "$work/narrow.log" 2>&1 \
+  || { cat "$work/narrow.log"; exit 1; }
+if check "$work/narrow.odb" "$work/narrow_check.log"; then
+  cat "$work/narrow_check.log"
+  echo "FAIL: the check passes bands one track narrower"
+  exit 1
+fi
+if ! grep -q "^FAIL m7 band tracks" "$work/narrow_check.log"; then
+  cat "$work/narrow_check.log"
+  echo "FAIL: the narrowed bands fail for another reason"
+  exit 1
+fi
+grep "^FAIL" "$work/narrow_check.log"
+echo "PASS: narrowed bands are rejected"

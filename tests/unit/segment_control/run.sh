@@ -1,0 +1,33 @@
+#!/bin/sh
+# builds and runs the segment_control unit testbench with Verilator
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-/var/cache/ssa/engine}/unit_segment_control
+icg_model=$(ls "$root"/tb/models/ICGx1_ASAP7_75t_R.*v 2>/dev/null | head -n 1)
+
+sources="$root/rtl/segment_control.sv $root/rtl/clock_gate.sv $icg_model"
+sources="$sources $here/segment_control_harness.sv $here/tb_segment_control.sv"
+for source in $sources; do
+  if [ ! -f "$source" ]; then
+    echo "missing source: $source" >&2
+    exit 1
+  fi
+done
+if [ -z "$icg_model" ]; then
+  echo "missing source: tb/models/ICGx1_ASAP7_75t_R" >&2
+  exit 1
+fi
+
+mkdir -p "$build"
+if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --Mdir "$build" --top-module tb_segment_control -o tb_segment_control \
+    $sources > "$build/build.log" 2>&1; then
+  cat "$build/build.log" >&2
+  exit 1
+fi
+
+"$build/tb_segment_control" +verilator+quiet | tee "$build/run.log"
+tail -n 1 "$build/run.log" | grep -qx "BENCH PASS"
