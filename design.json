@@ -62,7 +62,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=slow",
+      "+test=edges",
+      "+test=registers",
+      "+test=directed",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",

@@ -212,11 +212,14 @@ at least its minimum length, counted from assertion: 60 ns for ``rst_core_n`` an
    * - Event
      - What the ports show
    * - ``rst_core_n`` asserted
-     - ``fig_ready`` and ``shot_valid`` fall within 3 ``clk_core`` cycles and stay low until the
-       reset has ended. A figure or shot handshake in those cycles is lost with the rest of the
-       state. Every segment in flight is lost.
+     - ``fig_ready`` and ``shot_valid`` are low from the fifth ``clk_core`` edge after the
+       assertion (the sixth when the synchronizer's first flop goes metastable) until the reset
+       has ended. A figure or shot handshake at the first four edges is lost with the rest of the
+       state, which the reset copies clear from the fifth edge on. Every segment in flight is
+       lost.
    * - ``rst_core_n`` released
-     - ``fig_ready`` rises a few ``clk_core`` cycles later. Registers hold their reset values. The
+     - ``fig_ready`` can rise at the eighth ``clk_core`` edge after the release, and a handshake
+       can complete from the ninth. Registers hold their reset values. The
        first segment afterwards gets a marker.
    * - ``rst_core_n`` during a register access
      - Either ``reg_ack`` comes before the bridge sees the core reset, and the access was
@@ -224,8 +227,10 @@ at least its minimum length, counted from assertion: 60 ns for ``rst_core_n`` an
        access, if the host still holds it, is then performed exactly once. No ``reg_ack`` is given
        while the bridge sees the core in reset.
    * - ``rst_reg_n`` asserted
-     - ``reg_ack`` stays low until the reset has ended. An access in flight may or may not have
-       been performed in the core and is never acknowledged. Core registers keep their values.
+     - ``reg_ack`` is low from the fifth ``clk_reg`` edge after the assertion until the reset has
+       ended. An acknowledge at the first four edges belongs to an access that was performed. An
+       access in flight after that may or may not have been performed in the core and is never
+       acknowledged. Core registers keep their values.
    * - ``rst_reg_n`` released
      - A request present in the first cycle after the release is accepted and performed once the
        core's acknowledge of any earlier access has fallen.

@@ -78,6 +78,8 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/4_place
 $(BUILD_DIR)/reports/4_place_ir.txt: $(STAMPS)/4_place_ir
 	$(call run_stage,4_place_ir,ir_drop.tcl)
 
+# save_image needs a Qt platform even without a display
+$(BUILD_DIR)/placed.png: export QT_QPA_PLATFORM = offscreen
 $(BUILD_DIR)/placed.png: $(STAMPS)/placed_image
 	$(call run_stage,placed_image,layout_image.tcl)
 

@@ -47,8 +47,8 @@ module merge_leaf #(
 
   assign last_words = 11'((13'(last_length) + 13'd1) >> 1);
 
-  // the settings are stable from go to the end of the pass, the flag is
-  // registered to keep the compare off the request path
+  // registered to keep the compare off the request path, which is safe
+  // because the first grant of a pass comes two cycles after go
   logic last_empty;
 
   always_ff @(posedge clk) begin

@@ -19,8 +19,8 @@ module sort_buffer (
   input  logic [127:0] write_data
 );
 
-  // role bits are static for a whole pass, so the pin multiplexers are and-or
-  // gates steered by them and only the enables depend on per-cycle signals
+  // role bits are static during a pass, so the pin multiplexers are plain
+  // and-or gates
   for (genvar bank = 0; bank < 4; bank++) begin : banks
     logic         write_hit;
     logic         ce;

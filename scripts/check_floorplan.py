@@ -287,6 +287,10 @@ def main():
             for _, _, layer in wire_boxes(net.getWire()):
                 if tech.findLayer(layer).getRoutingLevel() > top_level:
                     misplaced.append(f"{net.getName()} on {layer}")
+    loose = [inst.getName() for inst in insts for iterm in inst.getITerms()
+             if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+    report(not loose, "supply pins", f"{len(loose)} instance supply pins on no net"
+           + (f" (first: {loose[0]})" if loose else ""))
     supply_pins = {b.getTechLayer().getName() for net in ("VDD", "VSS") if block.findNet(net)
                    for bterm in block.findNet(net).getBTerms() for pin in bterm.getBPins() for b in pin.getBoxes()}
     report(not misplaced and supply_pins == {"M9"}, "power layers",
@@ -345,12 +349,35 @@ def wire_boxes(wire):
     return boxes
 
 
-BUFFERS = re.compile(r"(BUF|INV|HB)")
+BUFFERS = re.compile(r"(BUF|INV|HB|DLL)")
 
 
-def follow(start, seen):
-    """Scan inputs and output ports reachable from a net through buffers, inverters and lockups."""
+def port_cones(block, depth=4):
+    """Nets within a few gates ahead of a scan output port, where chains end through gating."""
+    cone = set()
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("scan_out") or bterm.getNet() is None:
+            continue
+        level = [bterm.getNet()]
+        for _ in range(depth):
+            following = []
+            for net in level:
+                if net.getId() in cone:
+                    continue
+                cone.add(net.getId())
+                for iterm in net.getITerms():
+                    inst = iterm.getInst()
+                    if iterm.isOutputSignal() and not inst.getMaster().getName().startswith(("SDF", "DFF")):
+                        following += [i.getNet() for i in inst.getITerms() if i.isInputSignal() and i.getNet()]
+            level = following
+    return cone
+
+
+def follow(start, cone):
+    """Scan inputs and scan output ports reachable from a net through buffers and lockups,
+    or through any gate on the way to a scan output."""
     found = []
+    seen = set()
     stack = [start]
     while stack:
         net = stack.pop()
@@ -364,12 +391,13 @@ def follow(start, seen):
             name = inst.getMaster().getName()
             if iterm.getMTerm().getName() == "SI" and name.startswith("SDF"):
                 found.append(inst)
-            elif BUFFERS.match(name) or name.startswith("DLL"):
+            elif not name.startswith(("SDF", "DFF")) and not inst.getMaster().isBlock():
                 for out in inst.getITerms():
-                    if out.isOutputSignal():
+                    if out.isOutputSignal() and out.getNet() is not None and \
+                            (BUFFERS.match(name) or out.getNet().getId() in cone):
                         stack.append(out.getNet())
         for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
                 found.append(bterm)
     return found
 
@@ -378,6 +406,7 @@ def check_chains(block, scan):
     chains = []
     on_chain = set()
     problems = []
+    cone = port_cones(block)
     for index in range(SCAN_CHAINS):
         bterm = block.findBTerm(f"scan_in[{index}]")
         if bterm is None:
@@ -387,9 +416,9 @@ def check_chains(block, scan):
         net = bterm.getNet()
         ends = None
         for _ in range(len(scan) + 1):
-            nexts = follow(net, set())
+            nexts = follow(net, cone)
             flops = [n for n in nexts if isinstance(n, odb.dbInst)]
-            ports = [n for n in nexts if isinstance(n, odb.dbBTerm) and n.getName().startswith("scan_out")]
+            ports = [n for n in nexts if isinstance(n, odb.dbBTerm)]
             if len(flops) == 1:
                 flop = flops[0]
                 if flop.getId() in on_chain:

@@ -34,12 +34,12 @@ module ssa_tb;
   localparam real REG_RESET_NS = 40.0;
   localparam real REG_PERIOD_NS = 10.0;
 
-  // fig_ready, shot_valid and reg_ack fall within three edges of their own reset's assertion
-  localparam int CLOSE_EDGES = 3;
+  // fig_ready, shot_valid and reg_ack are low from the fifth edge after their own reset's assertion
+  localparam int CLOSE_EDGES = 4;
   // the bridge sees a core reset through three clk_reg flops, so one more edge passes before reg_ack is held low
   localparam int BRIDGE_CLOSE_EDGES = 4;
-  // a released synchronizer holds its output low for at least two edges
-  localparam int REOPEN_EDGES = 2;
+  // after the release the ports stay closed through the reset chain, at least seven edges
+  localparam int REOPEN_EDGES = 7;
   // the bridge sees the core leave reset through a synchronizer and two flops
   localparam int CORE_SEEN_EDGES = 4;
 
@@ -404,7 +404,6 @@ module ssa_tb;
   int dut_shots = 0;
   int touching = 0;
   int last_key = -1;
-  longint segment_first_cycle [SEGMENT_SLOTS];
   longint segment_first_shot_cycle [SEGMENT_SLOTS];
   int segment_same_idle [SEGMENT_SLOTS];
   int segment_change_idle [SEGMENT_SLOTS];
@@ -415,6 +414,7 @@ module ssa_tb;
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   bit ready_forced = 1'b0;
+  bit ready_held = 1'b0;
 
   function automatic bit core_port_closed();
     return (!rst_core_n && core_low_edges > CLOSE_EDGES) || (rst_core_n && core_high_edges <= REOPEN_EDGES);
@@ -423,7 +423,7 @@ module ssa_tb;
   function automatic void take_word(input logic [63:0] word);
     int segment;
     words_seen++;
-    if (previous_word_cycle >= 0 && core_cycle - previous_word_cycle > longest_gap)
+    if (previous_word_cycle >= 0 && core_cycle - previous_word_cycle > longint'(longest_gap))
       longest_gap = int'(core_cycle - previous_word_cycle);
     previous_word_cycle = core_cycle;
     last_word_cycle = core_cycle;
@@ -446,10 +446,7 @@ module ssa_tb;
                              segment_word_count[segment], word, describe(word), word_memory[next_word + 1],
                              describe(word_memory[next_word + 1])));
     end
-    if (next_word == segment_first_word[segment]) begin
-      segment_first_cycle[segment] = core_cycle;
-      last_key = -1;
-    end
+    if (next_word == segment_first_word[segment]) last_key = -1;
     segment_last_cycle[segment] = core_cycle;
     if (!is_marker(word) && segment_first_shot_cycle[segment] < 0) segment_first_shot_cycle[segment] = core_cycle;
     if (!is_marker(word)) begin
@@ -507,6 +504,7 @@ module ssa_tb;
 
   always @(negedge clk_core) begin
     if (ready_forced) shot_ready = 1'b1;
+    else if (ready_held) shot_ready = 1'b0;
     else begin
       case (ready_mode)
         READY_ALWAYS: shot_ready = 1'b1;
@@ -521,7 +519,6 @@ module ssa_tb;
   end
 
   // register port
-  longint reg_cycle = 0;
   int reg_low_edges = 0;
   int reg_high_edges = 1000;
   int core_fall_reg_edges = 1000;
@@ -530,7 +527,6 @@ module ssa_tb;
   bit ack_before = 1'b0;
 
   always @(posedge clk_reg) begin
-    reg_cycle++;
     if (!rst_reg_n) reg_low_edges++;
     else reg_high_edges++;
     core_fall_reg_edges++;
@@ -558,7 +554,6 @@ module ssa_tb;
   // reset edges
   int core_rise_count = 0;
   int reg_rise_count = 0;
-  real core_fall_time = -1.0;
   real core_rise_time = -1.0;
   bit probe_ports = 1'b0;
   bit probe_busy = 1'b0;
@@ -566,7 +561,6 @@ module ssa_tb;
   always @(negedge rst_core_n) begin
     core_low_edges = 0;
     core_fall_reg_edges = 0;
-    core_fall_time = $realtime;
     if (probe_ports) fork probe_core_ports(); join_none
   end
 
@@ -709,7 +703,7 @@ module ssa_tb;
     reg_transfer(1'b1, address, value, 1'b0, ignored, done);
     host_release();
     if (done && address >= ADDRESS_DOSE_WEIGHT && address < 16'h180)
-      weights_now[(address - ADDRESS_DOSE_WEIGHT) >> 2] = value[7:0];
+      weights_now[5'((address - ADDRESS_DOSE_WEIGHT) >> 2)] = value[7:0];
     if (!done) report_error($sformatf("write of %s was cut by rst_reg_n", register_name(address)));
   endtask
 
@@ -782,7 +776,6 @@ module ssa_tb;
     shots_seen = 0;
     last_key = -1;
     for (int s = 0; s < SEGMENT_SLOTS; s++) begin
-      segment_first_cycle[s] = -1;
       segment_first_shot_cycle[s] = -1;
       segment_same_idle[s] = 0;
       segment_change_idle[s] = 0;
@@ -808,7 +801,7 @@ module ssa_tb;
         seen = next_word;
         progress_cycle = core_cycle;
       end
-      if (core_cycle - progress_cycle > STALL_CYCLES)
+      if (core_cycle - progress_cycle > longint'(STALL_CYCLES))
         stop_run($sformatf("%s: output stalled after %0d of %0d words (segment %0d), %0d figures of %0d taken",
                            case_name, next_word, count, next_word < word_count ? word_segment[next_word] : -1,
                            figures_accepted, figure_count));
@@ -934,6 +927,7 @@ module ssa_tb;
   task automatic test_workload();
     real cycles_per_shot;
     run_case("workload", READY_ALWAYS, 100, 0, 1'b0);
+    check_back_to_back();
     cycles_per_shot = real'(last_word_cycle - first_figure_cycle + 1) / real'(shots_seen);
     $display("workload: %0d shots in %0d clk_core cycles from the first figure taken", shots_seen,
              last_word_cycle - first_figure_cycle + 1);
@@ -956,8 +950,43 @@ module ssa_tb;
       report_error($sformatf("output paused for %0d clk_core cycles, the limit is %0d", longest_gap, PAUSE_LIMIT));
   endtask
 
+  // the case is held after its first empty segment that sends a marker, whose sub-fields all read 0
   task automatic test_edges();
-    run_case("edges", READY_RANDOM, 70, 10, 1'b1);
+    int empty = -1;
+    logic [31:0] value;
+    load_case("edges");
+    apply_setup();
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    gap_percent = 10;
+    traffic_abort = 1'b0;
+    start_session();
+    for (int s = 1; s < segment_count && empty < 0; s++)
+      if (segment_marker[s] && segment_word_count[s] == 1) empty = s;
+    if (empty < 0) stop_run("edges has no empty segment with a marker");
+
+    send_figures(0, segment_close_figure[empty] + 1);
+    wait_words(segment_first_word[empty] + 1);
+    repeat (50) @(posedge clk_core);
+    for (int w = segment_first_word[empty - 1]; w < segment_first_word[empty]; w++) begin
+      int key = int'(word_memory[w + 1][63:56]);
+      if (is_marker(word_memory[w + 1]) || random_percent(80)) continue;
+      reg_read(16'(ADDRESS_SUBFIELD + 4 * key), value);
+      if (value !== 32'd0)
+        report_error($sformatf("SUBFIELD[%0d] reads %08h after the empty segment %0d", key, value, empty));
+    end
+
+    watch_subfields = 1'b1;
+    watch_on = 1'b1;
+    fork
+      watch_registers();
+    join_none
+    send_figures(segment_close_figure[empty] + 1, figure_count);
+    wait_words(word_count);
+    watch_on = 1'b0;
+    wait (!watcher_busy);
+    settle();
+    check_registers();
   endtask
 
   task automatic core_reset_between_cases();
@@ -967,23 +996,33 @@ module ssa_tb;
     repeat (20) @(posedge clk_reg);
   endtask
 
+  // with shot_ready always high the shots of one sub-field leave back to back
+  task automatic check_back_to_back();
+    for (int s = 0; s < segment_count; s++)
+      if (segment_same_idle[s] != 0)
+        report_error($sformatf("%s segment %0d: %0d idle cycles between shots of one sub-field with shot_ready high",
+                               case_name, s, segment_same_idle[s]));
+  endtask
+
   task automatic test_directed();
     run_case("r1_equal_keys", READY_ALWAYS, 100, 0, 1'b0);
+    check_back_to_back();
     core_reset_between_cases();
+
     run_case("r2_sorted", READY_ALWAYS, 100, 0, 1'b0);
+    check_back_to_back();
     for (int s = 0; s < segment_count; s++) begin
       int shots = segment_word_count[s] - int'(segment_marker[s]);
       int span = int'(segment_last_cycle[s] - segment_first_shot_cycle[s]) + 1;
       $display("r2_sorted segment %0d: %0d shots in %0d cycles, %0d idle cycles at sub-field changes (longest %0d)",
                s, shots, span, segment_change_idle[s], segment_change_longest[s]);
       $display("FIGURE r2_segment%0d_cycles_per_shot %0.3f", s, real'(span) / real'(shots));
-      if (segment_same_idle[s] != 0)
-        report_error($sformatf("r2_sorted segment %0d: %0d idle cycles between shots of one sub-field with shot_ready high",
-                               s, segment_same_idle[s]));
     end
     core_reset_between_cases();
+
     touching = 0;
     run_case("r8_order", READY_ALWAYS, 100, 0, 1'b0);
+    check_back_to_back();
     $display("FIGURE r8_touching_pairs %0d", touching);
   endtask
 
@@ -1032,7 +1071,7 @@ module ssa_tb;
     compute_table(segment);
     for (int k = 0; k < 256; k++) table_new[k] = computed_table[k];
     for (int k = 0; k < 256; k++)
-      if (table_new[k][31:20] > hot_count) begin
+      if (int'(table_new[k][31:20]) > hot_count) begin
         hot_count = int'(table_new[k][31:20]);
         hot_key = k;
       end
@@ -1135,7 +1174,7 @@ module ssa_tb;
     expect_register(ADDRESS_CHARGE_LIMIT, 32'h000F_FFFF, "after writing all ones");
     reg_write(ADDRESS_COUNT_LIMIT, 32'hFFFF_F5A5);
     expect_register(ADDRESS_COUNT_LIMIT, 32'h0000_05A5, "after writing ffff_f5a5");
-    reg_write(16'(ADDRESS_DOSE_WEIGHT + 4 * 7 + 2), 32'h1234_56AB);
+    reg_write(ADDRESS_DOSE_WEIGHT + 16'd30, 32'h1234_56AB);
     expect_register(16'(ADDRESS_DOSE_WEIGHT + 4 * 7), 32'h0000_00AB, "after a write with address bits [1:0] set");
     expect_register(16'(ADDRESS_DOSE_WEIGHT + 4 * 6), WEIGHT_RESET, "next to a written weight");
     reg_write(ADDRESS_ID, 32'h0);
@@ -1161,7 +1200,7 @@ module ssa_tb;
     // clear on write
     for (int c = 0; c < 8; c++) begin
       reg_read(16'(ADDRESS_COUNTERS + 4 * c), prior);
-      reg_write(16'(ADDRESS_COUNTERS + 4 * c + c % 4), random_word());
+      reg_write(16'(32'(ADDRESS_COUNTERS) + 4 * c + c % 4), random_word());
       expect_register(16'(ADDRESS_COUNTERS + 4 * c), 32'd0, $sformatf("after a clearing write (was %0d)", prior));
     end
     for (int t = 0; t < 3; t++) begin
@@ -1191,6 +1230,34 @@ module ssa_tb;
         weight_trial(s, delay);
         if (s == segment_count - 1 && round == 0) start_session();
       end
+
+    // status while the last segment is open, sorted and held at the shot port
+    begin
+      int last = segment_count - 1;
+      int first_figure = segment_close_figure[last - 1] + 1;
+      int end_figure = segment_close_figure[last];
+      int waited = 0;
+      next_word = segment_first_word[last];
+      send_figures(first_figure, end_figure);
+      repeat (50) @(posedge clk_core);
+      reg_read(ADDRESS_STATUS, value);
+      if (value[0] !== 1'b1) report_error($sformatf("STATUS reads %08h with a segment open", value));
+      ready_held = 1'b1;
+      send_figures(end_figure, end_figure + 1);
+      reg_read(ADDRESS_STATUS, value);
+      if (value[1:0] !== 2'b10) report_error($sformatf("STATUS reads %08h while a full segment is sorted", value));
+      while (shot_valid !== 1'b1 && waited < STALL_CYCLES) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      repeat (20) @(posedge clk_core);
+      reg_read(ADDRESS_STATUS, value);
+      if (value[2] !== 1'b1) report_error($sformatf("STATUS reads %08h while the output waits for shot_ready", value));
+      ready_held = 1'b0;
+      wait_words(segment_first_word[last] + segment_word_count[last]);
+      settle();
+      expect_register(ADDRESS_STATUS, STATUS_IDLE, "after the last segment");
+    end
   endtask
 
   // reset runs

@@ -33,6 +33,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 write_db $build_dir/4_place.odb
 
 # utilization

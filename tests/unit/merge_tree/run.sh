@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# builds the merge tree testbench for 4, 8 and 16 ways and runs every test
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
