@@ -280,12 +280,24 @@ module interleave_order (
     {next_key, next_raised} <= next_value;
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == TRACE_START) & any_filled) begin
-      class_start[6*last_filled +: 6] <= final_index;
-    end else if (state == BACKWARD_END) begin
-      class_start[6*cls +: 6] <= found_index;
+  // one register per class start. a write at a variable part-select offset is read by
+  // Yosys as a select from a negative offset, which Verilator simulates wrongly.
+  logic [1:0] start_class;
+  logic [5:0] start_index;
+
+  assign start_class = (state == TRACE_START) ? last_filled : cls;
+  assign start_index = (state == TRACE_START) ? final_index : found_index;
+
+  for (genvar j = 0; j < 4; j++) begin : start_store
+    logic [5:0] index;
+
+    always_ff @(posedge clk) begin
+      if (next_load & (start_class == 2'(j))) begin
+        index <= start_index;
+      end
     end
+
+    assign class_start[6*j +: 6] = index;
   end
 
   // sequence

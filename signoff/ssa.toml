@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/ssa/1_synth.v"
+synth = "build/ssa/synth/1_2_yosys.v"
 odb = "build/ssa/6_final.odb"
 gds = "build/ssa/6_final.gds"
 

@@ -68,5 +68,10 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# The kit gives M8 and M9 no resistance, which stops any later drop analysis, so they
+# take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 write_db $build_dir/3_pdn.odb
 

@@ -28,8 +28,11 @@ buffer_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design
 
-# legalization
+# legalization, then the repair again for nets that legalization stretched
+detailed_placement
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -108,6 +111,8 @@ report_checks -path_delay min -group_path_count 1
 report_wns
 report_tns
 report_worst_slack -max
+set near_paths [find_timing_paths -path_delay max -slack_max 36 -group_path_count 100000 -endpoint_path_count 1]
+puts "endpoints within 36 ps of zero slack: [llength $near_paths]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # the late change period, through the SDC's own period variable

@@ -1,8 +1,3 @@
-# Stitches the scan flops of the placed block into 16 chains, scan_in[i] to
-# scan_out[i]. Chains 0 to 14 hold the clk_core flops in stripes from west to east,
-# chain 15 the clk_reg flops, so no chain mixes clocks and none needs a lockup latch.
-# Each chain runs north through the west half of its stripe and back south through
-# the east half. SDFH has only QN, so every stage inverts the shifted data.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
@@ -130,6 +125,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
   dict set chains $chain [by_location [lrange $core_flops $first $last]]
 }
+
+# the clk_reg flops have a chain of their own, so no chain mixes clocks or needs a lockup latch
 dict set chains $reg_chain [by_location [dict get $flops clk_reg]]
 
 # no chain ends on a synchronizer's first stage
@@ -164,6 +161,7 @@ proc scan_input_net {bterm} {
 }
 
 # stitch
+# SDFH has only QN, so every stage inverts the shifted data.
 set output_gate [$db findMaster AND2x2_ASAP7_75t_L]
 dict for {chain members} $chains {
   set previous [scan_input_net [$block findBTerm "scan_in\[$chain\]"]]

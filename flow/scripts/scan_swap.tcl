@@ -1,6 +1,3 @@
-# Replaces every plain flop of the open block by the scan flop of the same edge, size
-# and Vt. SE goes to scan_en and SI stays open until scan_stitch.tcl. The flops
-# with an asynchronous reset (reset synchronizers) have no scan twin and stay as they are.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -24,13 +21,15 @@ foreach inst [$block getInsts] {
   } elseif {[$inst isBlock] || [regexp {^(SDF[HL]x|ICGx)} $master]} {
     continue
   } elseif {[regexp {^DFFASRHQNx} $master]} {
+    # the reset synchronizers have no scan twin and stay off the chains
     incr kept
   } elseif {[[$inst getMaster] isSequential]} {
     error "scan_swap: [$inst getName] is a $master, which has no scan twin"
   }
 }
 
-# D to QN of the plain flop maps to D to QN of the scan flop, so function is kept
+# D to QN of the plain flop maps to D to QN of the scan flop, so function is kept.
+# SI stays open until the chains are stitched after placement.
 set swapped [dict create]
 foreach inst $plain {
   set name [$inst getName]

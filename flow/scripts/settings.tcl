@@ -20,4 +20,4 @@ set clock_layers M4-M7
 set power_layers {M8 M9}
 
 # placement
-set place_density 0.60
+set place_density 0.50
