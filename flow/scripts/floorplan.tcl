@@ -156,8 +156,9 @@ puts [format "pin channel %.3f um, back gap %.3f um, logic band %.3f um" \
   [expr {$logic_high - $logic_low}]]
 
 # M7 reservation
-# Six bands, one over the back half of each macro column, run the full die height.
-# Each holds a whole number of tracks, with its edges half a pitch outside them.
+# Six bands run the full die height, each against the back edge of a macro column and
+# clear of its pin channel. A band holds a whole number of tracks, with its edges half a
+# pitch outside them.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pitch [$m7 getPitch]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
@@ -174,8 +175,6 @@ set die_box [$block getDieArea]
 set bands {}
 foreach role {X0 Y0 X1 Y1 Q0 Q1} {
   set box [[dict get $banks $role] getBBox]
-  set first {}
-  set last {}
   if {[string match X* $role] || $role eq "Q0"} {
     foreach x $m7_tracks {
       if {$x - $m7_pitch / 2 >= [$box xMin]} {

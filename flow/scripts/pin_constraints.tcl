@@ -46,5 +46,4 @@ foreach obstruction [$block getObstructions] {
     continue
   }
   lappend pin_excludes -exclude bottom:[ord::dbu_to_microns [$box xMin]]-[ord::dbu_to_microns [$box xMax]]
-  lappend pin_excludes -exclude top:[ord::dbu_to_microns [$box xMin]]-[ord::dbu_to_microns [$box xMax]]
 }

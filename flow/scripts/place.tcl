@@ -16,24 +16,25 @@ source $script_dir/pin_constraints.tcl
 place_pins -hor_layers M4 -ver_layers M5 {*}$pin_excludes
 global_placement -timing_driven -routability_driven -density $place_density
 
+# The scan ports had no loads when the pins were placed, so the pins are placed again
+# once the chains are stitched.
 if {[file exists $script_dir/scan_stitch.tcl]} {
   source $script_dir/scan_stitch.tcl
+  place_pins -hor_layers M4 -ver_layers M5 {*}$pin_excludes
 }
 
-# electrical repair
+# electrical repair and legalization
 # The functional SDC holds scan_en and test_mode by case analysis, and the repair leaves
-# constant nets alone, so they are released while it buffers their fanout.
+# constant nets and the scan inputs behind them alone, so both are released until the
+# design is legal. The second repair covers nets that legalization stretched.
 estimate_parasitics -placement
 buffer_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+detailed_placement
+repair_design
+detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_design
-
-# legalization, then the repair again for nets that legalization stretched
-detailed_placement
-repair_design
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
