@@ -1004,6 +1004,190 @@ module ssa_tb;
                                case_name, s, segment_same_idle[s]));
   endtask
 
+  // reference visiting order of a set of non-empty sub-fields
+  int order_keys [256];
+  int order_length;
+
+  function automatic int key_class(input int key);
+    int x = key & 1;
+    int y = (key >> 4) & 1;
+    return y ? (x ? 2 : 3) : x;
+  endfunction
+
+  function automatic void visit_order(input bit filled [256]);
+    int members [4][64];
+    int size [4];
+    int cost [4][64];
+    int start [4];
+    int classes [4];
+    int n = 0;
+    int least;
+
+    for (int c = 0; c < 4; c++) size[c] = 0;
+    for (int k = 0; k < 256; k++)
+      if (filled[k]) begin
+        int c = key_class(k);
+        members[c][size[c]] = k;
+        size[c]++;
+      end
+    for (int c = 0; c < 4; c++)
+      if (size[c] > 0) begin
+        classes[n] = c;
+        n++;
+      end
+    order_length = 0;
+    if (n == 0) return;
+
+    // forward costs
+    for (int i = 0; i < size[classes[0]]; i++) cost[0][i] = 0;
+    for (int p = 1; p < n; p++) begin
+      int from = classes[p - 1];
+      int to = classes[p];
+      for (int t = 0; t < size[to]; t++) begin
+        cost[p][t] = 1 << 20;
+        for (int i = 0; i < size[from]; i++) begin
+          int end_key = members[from][(i + size[from] - 1) % size[from]];
+          int value = cost[p - 1][i] + int'(touch(end_key, members[to][t]));
+          if (value < cost[p][t]) cost[p][t] = value;
+        end
+      end
+    end
+
+    // last start, then the trace back
+    least = 1 << 20;
+    for (int t = 0; t < size[classes[n - 1]]; t++)
+      if (cost[n - 1][t] < least) begin
+        least = cost[n - 1][t];
+        start[n - 1] = t;
+      end
+    for (int p = n - 2; p >= 0; p--) begin
+      int c = classes[p];
+      int next_key = members[classes[p + 1]][start[p + 1]];
+      start[p] = -1;
+      for (int i = 0; i < size[c] && start[p] < 0; i++) begin
+        int end_key = members[c][(i + size[c] - 1) % size[c]];
+        if (cost[p][i] + int'(touch(end_key, next_key)) == cost[p + 1][start[p + 1]]) start[p] = i;
+      end
+    end
+
+    for (int p = 0; p < n; p++)
+      for (int j = 0; j < size[classes[p]]; j++) begin
+        order_keys[order_length] = members[classes[p]][(start[p] + j) % size[classes[p]]];
+        order_length++;
+      end
+  endfunction
+
+  // segments of a few sub-fields close together, one or two figures in each, taken in random order
+  localparam int SPARSE_SEGMENTS = 40;
+
+  function automatic logic [63:0] marker_word(input logic [23:0] field);
+    return {8'd0, 3'd7, 5'd0, field, 24'd0};
+  endfunction
+
+  task automatic build_sparse_case();
+    int fixed [2][4] = '{'{8'h00, 8'h22, 8'h40, 8'h31}, '{8'h00, 8'h04, 8'h05, -1}};
+    logic [23:0] field = 24'(random_word());
+    bit field_known = 1'b0;
+    logic [23:0] previous = '0;
+
+    case_name = "sparse order";
+    figure_count = 0;
+    word_count = 0;
+    setup_count = 0;
+    check_count = 0;
+    for (int s = 0; s < SPARSE_SEGMENTS; s++) begin
+      bit filled [256];
+      logic [63:0] shots [32];
+      int shot_keys [32];
+      int shot_count = 0;
+      int keys [12];
+      int key_count = 0;
+
+      // the first two sets must leave as (2,2), (0,4), (0,0), (1,3) and as (4,0), (0,0), (5,0)
+      if (s < 2) begin
+        for (int i = 0; i < 4 && fixed[s][i] >= 0; i++) begin
+          keys[i] = fixed[s][i];
+          key_count++;
+        end
+      end else begin
+        int size = random_range(2, 5);
+        int x0 = random_range(0, 16 - size);
+        int y0 = random_range(0, 16 - size);
+        int wanted = random_range(1, 10);
+        for (int tries = 0; tries < 40 && key_count < wanted; tries++) begin
+          int key = 16 * (y0 + random_range(0, size - 1)) + x0 + random_range(0, size - 1);
+          bit known = 1'b0;
+          for (int i = 0; i < key_count; i++) if (keys[i] == key) known = 1'b1;
+          if (!known) begin
+            keys[key_count] = key;
+            key_count++;
+          end
+        end
+      end
+
+      // figures inside their sub-field, in random order
+      for (int i = 0; i < key_count; i++)
+        for (int j = random_range(1, 2); j > 0; j--) begin
+          int sx = keys[i] & 15;
+          int sy = keys[i] >> 4;
+          int x = random_range(0, 4000);
+          int y = random_range(0, 4000);
+          int width = random_range(1, 4095 - x);
+          int height = random_range(1, 4095 - y);
+          logic [2:0] shape = 3'(random_range(0, 4));
+          logic [4:0] dose = 5'(random_range(0, 31));
+          shots[shot_count] = {4'(sy), 4'(sx), shape, dose, 12'(x), 12'(y), 12'(width), 12'(height)};
+          shot_keys[shot_count] = keys[i];
+          shot_count++;
+        end
+      for (int i = shot_count - 1; i > 0; i--) begin
+        int other = random_range(0, i);
+        logic [63:0] word = shots[i];
+        int key = shot_keys[i];
+        shots[i] = shots[other];
+        shot_keys[i] = shot_keys[other];
+        shots[other] = word;
+        shot_keys[other] = key;
+      end
+
+      if (random_percent(20)) field = 24'(random_word());
+      figure_memory[figure_count + 1] = {2'd1, 102'(random_word()), field};
+      figure_count++;
+      for (int i = 0; i < shot_count; i++) begin
+        logic [63:0] shot = shots[i];
+        figure_memory[figure_count + 1] = {2'd0, shot[55:53], shot[52:48], 4'd0, shot[59:56], shot[47:36],
+                                           4'd0, shot[63:60], shot[35:24], shot[23:12], shot[11:0],
+                                           54'({random_word(), random_word()})};
+        figure_count++;
+      end
+      figure_memory[figure_count + 1] = {2'd2, 126'({random_word(), random_word(), random_word(), random_word()})};
+      figure_count++;
+
+      // expected words
+      if (!field_known || field != previous) begin
+        word_memory[word_count + 1] = marker_word(field);
+        word_count++;
+      end
+      field_known = 1'b1;
+      previous = field;
+      for (int k = 0; k < 256; k++) filled[k] = 1'b0;
+      for (int i = 0; i < key_count; i++) filled[keys[i]] = 1'b1;
+      visit_order(filled);
+      for (int v = 0; v < order_length; v++)
+        for (int i = 0; i < shot_count; i++)
+          if (shot_keys[i] == order_keys[v]) begin
+            word_memory[word_count + 1] = shots[i];
+            word_count++;
+          end
+    end
+
+    map_segments();
+    if (map_words != word_count || segment_count != SPARSE_SEGMENTS)
+      stop_run($sformatf("sparse order case: %0d segments and %0d words mapped, %0d and %0d built", segment_count,
+                         map_words, SPARSE_SEGMENTS, word_count));
+    $display("case %s: %0d figures, %0d words in %0d segments", case_name, figure_count, word_count, segment_count);
+  endtask
+
   task automatic test_directed();
     run_case("r1_equal_keys", READY_ALWAYS, 100, 0, 1'b0);
     check_back_to_back();
@@ -1024,6 +1208,17 @@ module ssa_tb;
     run_case("r8_order", READY_ALWAYS, 100, 0, 1'b0);
     check_back_to_back();
     $display("FIGURE r8_touching_pairs %0d", touching);
+    core_reset_between_cases();
+
+    build_sparse_case();
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    gap_percent = 10;
+    start_traffic();
+    wait_words(word_count);
+    wait (!driver_busy);
+    settle();
+    expect_register(ADDRESS_SEGMENTS_OUT, 32'(SPARSE_SEGMENTS), "after the sparse order case");
   endtask
 
   // weight write during a segment: its table is the one of the old or of the new weights
@@ -1361,7 +1556,87 @@ module ssa_tb;
     if (write && data === value) limit = value;
   endtask
 
+  // with test_mode high and scan_en low the core reset bypasses its synchronizer
+  localparam int TEST_MODE_EDGES = 30;
+  localparam int BYPASS_OPEN_EDGES = 16;
+
+  task automatic test_mode_reset();
+    int edges = 0;
+    bit fell = 1'b0;
+    bit open_late = 1'b0;
+
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    repeat (TEST_MODE_EDGES) begin
+      @(posedge clk_core);
+      if (fig_ready !== 1'b1) fell = 1'b1;
+    end
+    if (fell) report_error("fig_ready fell when test_mode rose with rst_core_n high");
+
+    @(negedge clk_core);
+    fork
+      pulse_resets(1'b1, 1'b0);
+      while (!rst_core_n || edges == 0) begin
+        @(posedge clk_core);
+        edges++;
+        if (!rst_core_n && edges > CLOSE_EDGES + 1 && fig_ready !== 1'b0) open_late = 1'b1;
+      end
+    join
+    if (open_late) report_error("fig_ready high during a core reset with test_mode high");
+    edges = 0;
+    while (fig_ready !== 1'b1 && edges <= BYPASS_OPEN_EDGES) begin
+      @(posedge clk_core);
+      edges++;
+    end
+    if (fig_ready !== 1'b1)
+      report_error($sformatf("fig_ready still low %0d clk_core edges after a core reset with test_mode high", edges));
+
+    repeat (10) @(posedge clk_reg);
+    expect_register(ADDRESS_ID, ID_VALUE, "after a core reset with test_mode high");
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    fell = 1'b0;
+    repeat (TEST_MODE_EDGES) begin
+      @(posedge clk_core);
+      if (fig_ready !== 1'b1) fell = 1'b1;
+    end
+    if (fell) report_error("fig_ready fell when test_mode returned to 0");
+  endtask
+
+  // core resets in the first merge pass of a full segment, each followed by segments that must come out intact.
+  // cutting the first and then the third segment after a reset finds both sort buffers as the target of that pass.
+  localparam int PASS_RESET_DELAY = 600;
+
+  task automatic pass_reset_steps();
+    load_case("workload");
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    for (int round = 0; round < 3; round++) begin
+      int cut = (round == 0) ? 0 : 2;
+      traffic_abort = 1'b0;
+      start_session();
+      if (round > 0) begin
+        send_figures(0, segment_close_figure[1] + 1);
+        wait_words(segment_first_word[2]);
+        repeat (50) @(posedge clk_core);
+      end
+      if (round < 2) begin
+        send_figures(cut == 0 ? 0 : segment_close_figure[cut - 1] + 1, segment_close_figure[cut] + 1);
+        repeat (PASS_RESET_DELAY) @(posedge clk_core);
+        if (next_word != segment_first_word[cut])
+          report_error($sformatf("workload segment %0d sent words before its passes were done", cut));
+        pulse_resets(1'b1, 1'b0);
+        reset_weights();
+        wait (!probe_busy);
+        dut_shots = 0;
+        repeat (20) @(posedge clk_reg);
+      end
+    end
+    $display("core resets in the first merge pass done");
+  endtask
+
   task automatic test_reset(input bit core, input bit register);
+    if (core && !register) test_mode_reset();
     load_case("random");
     ready_mode = READY_BURSTS;
     gap_percent = random_range(0, 30);
@@ -1381,6 +1656,7 @@ module ssa_tb;
       wait (!driver_busy);
       settle();
       check_registers();
+      if (!register) pass_reset_steps();
     end else begin
       logic [31:0] limit = COUNT_LIMIT_RESET;
       for (int step = 0; step < RESET_STEPS; step++) begin
