@@ -1,0 +1,70 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at SS (0.63 V,
+100 C) with 5% OCV and the specification's uncertainty. Placement-stage timing uses ideal clocks
+and estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S1
+     - a49339c
+     - synthesis at 4, 8 and 16 ways
+     -
+     -
+     -
+     -
+     -
+     - 24,404 um2 at 8 ways, macros included
+     - ``synth_merge_ways.rst``
+   * - F1
+     - 34cfbf4 and earlier
+     - signoff lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function.rst``
+   * - P0
+     - 203c155, netlist of a49339c
+     - placement
+     - 0 (+109 ps at 1,077.6 ps, +73 ps at 1,041.7 ps)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 25,971 um2, 54%
+     - ``placement_trial.rst``
+   * - P1
+     - 203c155
+     - placement, from a clean checkout as in CI
+     - 0 (+39.8 ps at 1,077.6 ps, +3.9 ps at 1,041.7 ps)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 25,913 um2, 55%
+     - ``placement_trial.rst``
+   * - F2
+     - 85526af
+     - signoff bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function.rst``
