@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the chip integration lead who places ``ssa`` in the data-path chip. The
+These notes are for the integration of ``ssa`` into the data-path chip. The
 block's function and ports are described in the Saddleback-SSA specification and interface
 description.
 
