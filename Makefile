@@ -3,7 +3,7 @@ BUILD_DIR := build/ssa
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit function early check-floorplan-test synth signoff clean
+.PHONY: all test model cases unit four-state function early check-floorplan-test synth signoff clean
 
 all: place
 
@@ -38,6 +38,10 @@ cases:
 unit:
 	@for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script || exit 1; done
 
+# no control output is unknown after reset, in Icarus with every flop starting at X
+four-state:
+	bash scripts/four_state_sim.sh
+
 function:
 	signoff run signoff/ssa.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 8
 
@@ -49,7 +53,7 @@ early: $(BUILD_DIR)/4_place.odb
 check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	DB=$(BUILD_DIR)/4_place.odb NETLIST=$(NETLIST) bash tests/floorplan_check/run.sh
 
-test: model cases unit function place check-floorplan check-floorplan-test early
+test: model cases unit four-state function place check-floorplan check-floorplan-test early
 
 clean:
 	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT)

@@ -33,7 +33,8 @@ module merge_node (
   logic [64:0] winner;
 
   assign fire = left_valid & right_valid & ~tail_valid;
-  assign left_first = {left_end, left_data[63:56]} <= {right_end, right_data[63:56]};
+  // the end flag decides alone, because an end-of-run beat carries no record
+  assign left_first = (left_end != right_end) ? right_end : (left_data[63:56] <= right_data[63:56]);
   assign both_end = left_end & right_end;
 
   // both children at end of run are popped together and one token goes up

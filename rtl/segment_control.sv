@@ -137,7 +137,6 @@ module segment_control #(
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_buffer <= pending_buffer;
     pass_count <= pending_count;
     merge_field <= pending_field;
   end
@@ -145,6 +144,7 @@ module segment_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       merge_valid <= 1'b0;
+      merge_buffer <= 1'b0;
       pass_index <= 2'd0;
       pass_running <= 1'b0;
       pass_start <= 1'b0;
@@ -160,6 +160,7 @@ module segment_control #(
       pass_start <= launch;
       if (promote) begin
         merge_valid <= 1'b1;
+        merge_buffer <= pending_buffer;
         pass_index <= 2'd0;
       end else if (finish_last) begin
         merge_valid <= 1'b0;

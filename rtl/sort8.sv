@@ -248,7 +248,7 @@ module sort8 (
 
   always_ff @(posedge fill_data_clk) begin
     for (int k = 0; k < 8; k++) begin
-      fill_data[64*k +: 64] <= layer_6[k][66:3];
+      fill_data[64*k +: 64] <= 64'(layer_6[k] >> 3);
     end
   end
 
