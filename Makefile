@@ -27,6 +27,7 @@ synth: $(SYNTH_NETLIST)
 NETLIST := $(SYNTH_NETLIST)
 SDC := constraints/ssa_func.sdc
 include flow/stages.mk
+include flow/backend.mk
 
 # functional checks
 model:

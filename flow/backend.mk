@@ -1,0 +1,73 @@
+# Clock tree, routing and final views of the ssa block. Include after flow/stages.mk,
+# or run with make -f flow/backend.mk from the repository root.
+
+BUILD_DIR ?= build/ssa
+SCRIPTS := flow/scripts
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+
+ifeq ($(origin NETLIST),undefined)
+NETLIST := $(firstword $(shell find build/ssa/synth -name 1_2_yosys.v 2>/dev/null))
+endif
+ifeq ($(origin SDC),undefined)
+SDC := $(firstword $(shell find constraints -name '*func*.sdc' 2>/dev/null | sort))
+endif
+
+# Repair and routing results depend on the thread count, so it is fixed.
+OPENROAD := openroad -threads 4 -no_splash -exit
+STAGE_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
+
+.DELETE_ON_ERROR:
+.PHONY: cts route final FORCE
+
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/6_final.gds
+
+# content stamps, as for the earlier stages
+ifeq ($(origin stamp),undefined)
+define stamp
+	@mkdir -p $(@D)
+	@{ openroad -version 2>/dev/null | head -1; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+endif
+
+ifeq ($(origin run_stage),undefined)
+define run_stage
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(STAGE_ENV) $(OPENROAD) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+endef
+endif
+
+CTS_INPUTS := $(SCRIPTS)/cts.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
+  $(BUILD_DIR)/4_place.odb
+ROUTE_INPUTS := $(SCRIPTS)/route.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
+  $(BUILD_DIR)/5_cts.odb
+FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_route.odb
+
+$(STAMPS)/5_cts: $(CTS_INPUTS) FORCE
+	@test -n "$(SDC)" || { echo "no functional SDC under constraints (set SDC)"; exit 1; }
+	$(stamp)
+
+$(STAMPS)/6_route: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/6_final: $(FINAL_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/5_cts
+	$(call run_stage,5_cts,cts.tcl)
+
+$(BUILD_DIR)/6_route.odb: $(STAMPS)/6_route
+	$(call run_stage,6_route,route.tcl)
+
+# The stream is written last, so it stands for the database, DEF and netlist written
+# ahead of it in the same run.
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/6_final
+	$(call run_stage,6_final,final.tcl)
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.gds
+	@test -f $@
+
+FORCE:
