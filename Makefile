@@ -3,7 +3,7 @@ BUILD_DIR := build/ssa
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit four-state function early check-floorplan-test synth signoff clean
+.PHONY: all test model cases unit four-state scan-shift function early check-floorplan-test synth signoff clean
 
 all: place
 
@@ -42,6 +42,10 @@ unit:
 # no control output is unknown after reset, in Icarus with every flop starting at X
 four-state:
 	bash scripts/four_state_sim.sh
+
+# every chain shifts its length with the right polarity, and a copy with swapped inputs fails
+scan-shift: $(BUILD_DIR)/4_place.odb
+	bash tests/scan_shift/run.sh
 
 function:
 	signoff run signoff/ssa.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 8

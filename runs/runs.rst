@@ -68,3 +68,13 @@ and estimated parasitics.
      -
      -
      - ``function.rst``
+   * - R0
+     - 0d089b4, database of P0
+     - clock tree, global route; detailed route not finished
+     - +21.3 ps after global-route repair (+11.7 ps after the tree)
+     - 0
+     - +10.3 ps SS, +10.0 ps FF
+     - 0
+     - 24,091 markers after the first detailed-route pass
+     - 27,456 um2, 58% after the tree
+     - ``cts_route_trial.rst``
