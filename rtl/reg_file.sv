@@ -224,29 +224,56 @@ module reg_file #(
     endcase
   end
 
+  // sub-field reads wait for the table port
+  logic table_read;
+  logic table_finish;
+  logic direct_start;
+  logic direct_finish;
+
+  assign table_read = read & table_page;
+  assign table_finish = table_reg_read & table_reg_done;
+  assign direct_start = access_valid & ~table_read;
+  assign table_reg_key = access_addr[9:2];
+
+  // Direct accesses take a second cycle: the selected word is held first, because the
+  // address decode fans out to every register and one cycle left no margin at 960 MHz.
+  logic        held_clk;
+  logic [31:0] held_low;
+  logic [7:0]  held_weight;
+  logic        held_low_page;
+  logic        held_weight_page;
+  logic        held_write;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (direct_start),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_low <= low_word;
+    held_weight <= weight_flat[8*dose_class +: 8];
+    held_low_page <= low_page;
+    held_weight_page <= weight_page;
+    held_write <= access_we;
+  end
+
   always_comb begin
-    if (low_page)
-      read_word = low_word;
-    else if (weight_page)
-      read_word = {24'd0, weight_flat[8*dose_class +: 8]};
+    if (held_low_page)
+      read_word = held_low;
+    else if (held_weight_page)
+      read_word = {24'd0, held_weight};
     else
       read_word = 32'd0;
   end
 
-  // sub-field reads wait for the table port
-  logic table_read;
-  logic table_finish;
-  logic direct_finish;
   logic rdata_clk;
-
-  assign table_read = read & table_page;
-  assign table_finish = table_reg_read & table_reg_done;
-  assign direct_finish = access_valid & ~table_read;
-  assign table_reg_key = access_addr[9:2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       table_reg_read <= 1'b0;
+      direct_finish <= 1'b0;
       access_done <= 1'b0;
     end else begin
       if (table_read)
@@ -254,6 +281,7 @@ module reg_file #(
       else if (table_finish)
         table_reg_read <= 1'b0;
 
+      direct_finish <= direct_start;
       access_done <= direct_finish | table_finish;
     end
   end
@@ -269,7 +297,7 @@ module reg_file #(
   always_ff @(posedge rdata_clk) begin
     if (table_finish)
       access_rdata <= dir_nonempty[table_reg_key] ? table_reg_data : 32'd0;
-    else if (access_we)
+    else if (held_write)
       access_rdata <= 32'd0;
     else
       access_rdata <= read_word;
