@@ -32,25 +32,35 @@ Results
    * - Figure
      - F1 (commit 203c155)
      - F2 (commit 85526af)
+     - F3 (commit 8f41e16)
    * - Bench runs passing
+     - 10 of 10
      - 10 of 10
      - 10 of 10
    * - Cycles per shot, workload
      - 3.426
      - 3.426
+     - 3.426
    * - Longest output pause, slow sequencer
+     - 2,536 cycles
      - 2,536 cycles
      - 2,536 cycles
    * - Lines, branches covered
      - 99.6%, 99.0%
      - 99.6%, 99.3%
+     - 99.6%, 99.3%
    * - Mutants caught, all and control
      - 27 of 30, 18 of 20
+     - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
 Between F1 and F2 the bench gained three tests for survivors of F1: a test-mode reset bypass
 check in ``reset_core``, core resets inside a merge pass that writes buffer Y, and 40 sparse
 segments in ``directed`` whose order the bench computes by the specification's rule.
+
+F3 ran after the four-state check's three RTL fixes (an unreset merge-buffer flop in the
+sequencer, the node compare on end-of-run beats, and a part-select that Icarus could not
+compile), and its figures are those of F2.
 
 Survivors
 ---------

@@ -1,10 +1,11 @@
-Trial placement (runs P0 and P1)
-================================
+Trial placements (runs P0, P1 and P2)
+=====================================
 
 The synthesized netlist at eight merge ways was taken through the floorplan, power grid and
 placement stages (``make place``) at 928 MHz. P0 was the last of the development runs of the
 stages, on the netlist synthesized before the order engine's class-start registers were changed.
-P1 repeated the whole flow from a clean checkout of commit 203c155 as CI does, with four threads.
+P1 repeated the whole flow from a clean checkout of commit 203c155 as CI does, with four threads,
+and P2 did the same at commit 8f41e16, after the RTL fixes that the four-state check called for.
 
 Floorplan
 ---------
@@ -29,26 +30,34 @@ otherwise left unbuffered (119 ns of slew).
    * - Figure
      - P0
      - P1
+     - P2
    * - Cells after synthesis
      - 54,561
      - 53,925
+     - 53,818
    * - Placed cells
      - 54,645
      - 54,371
+     - not counted
    * - Utilization after placement
      - 54%
+     - 55%
      - 55%
    * - Worst setup slack, 1,077.6 ps
      - +109.1 ps
      - +39.8 ps
+     - +13.1 ps
    * - Worst setup slack, 1,041.7 ps
      - +73.2 ps
      - +3.9 ps
+     - -22.8 ps (TNS -53.2 ps)
    * - SLVT share
      - not counted
      - 7.2%
+     - not counted
    * - Static IR drop (TT, fed from the M9 pins, 72.6 mW)
      - VDD 0.46%, VSS 0.50%
+     - not run
      - not run
 
 The worst path of P1 at 1,041.7 ps runs from ``u_reg_bridge.access_addr[2]`` to
@@ -61,9 +70,17 @@ multiplexer before ten levels of logic::
             39.82   slack (MET)
 
 The netlists of P0 and P1 differ only in the order engine's class-start registers, yet the worst
-slack differs by 69 ps. The cause was not traced. The access is allowed to complete in any later cycle, so registering the
-read decode is an RTL change that would give the late change room on this path. The RTL gate
-of the plan (placed WNS at 1,041.7 ps within 52 ps) is met as it stands.
+slack differs by 69 ps. The cause was not traced. In P2 the same path, now from
+``access_addr[3]`` to ``access_rdata[16]``, was the only one to fail at 1,041.7 ps::
+
+    115.66  115.66 v u_reg_bridge.access_addr[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     56.70  345.38 v place9499/Y (BUFx3_ASAP7_75t_L)
+     36.99 1010.12 v place6194/Y (BUFx6f_ASAP7_75t_L)
+            -22.79   slack (VIOLATED)
+
+That is within the plan's RTL gate (52 ps), but it would be the first path to fix in the late
+change. Since an access may complete in any later cycle, the register file now holds the selected
+word for one cycle before the read data flop (commit after 8f41e16).
 
 Not judged
 ----------

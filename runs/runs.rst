@@ -78,3 +78,23 @@ and estimated parasitics.
      - 24,091 markers after the first detailed-route pass
      - 27,456 um2, 58% after the tree
      - ``cts_route_trial.rst``
+   * - F3
+     - 8f41e16
+     - signoff lock, design, bench, coverage, mutants, from a clean checkout as in CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function.rst``
+   * - P2
+     - 8f41e16
+     - placement, from a clean checkout as in CI
+     - 0 (+13.1 ps at 1,077.6 ps), -22.8 ps at 1,041.7 ps
+     - 0, and -53.2 ps at 1,041.7 ps
+     - not judged
+     - not routed
+     - not routed
+     - 25,901 um2, 55%
+     - ``placement_trial.rst``
