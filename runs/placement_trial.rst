@@ -1,5 +1,5 @@
-Trial placements (runs P0, P1 and P2)
-=====================================
+Trial placements (runs P0 to P3)
+================================
 
 The synthesized netlist at eight merge ways was taken through the floorplan, power grid and
 placement stages (``make place``) at 928 MHz. P0 was the last of the development runs of the
@@ -80,7 +80,32 @@ slack differs by 69 ps. The cause was not traced. In P2 the same path, now from
 
 That is within the plan's RTL gate (52 ps), but it would be the first path to fix in the late
 change. Since an access may complete in any later cycle, the register file now holds the selected
-word for one cycle before the read data flop (commit after 8f41e16).
+word for one cycle before the read data flop (commit 987f648).
+
+Run P3 repeated the flow from a clean checkout of 987f648. Its worst path at 1,041.7 ps is inside
+the sorting network (``u_sort8.stage_1[134]`` to ``u_sort8.stage_2[143]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P2 (8f41e16)
+     - P3 (987f648)
+   * - Cells after synthesis
+     - 53,818
+     - 54,701
+   * - Worst setup slack, 1,077.6 ps
+     - +13.1 ps
+     - +86.2 ps
+   * - Worst setup slack, 1,041.7 ps
+     - -22.8 ps, TNS -53.2 ps
+     - +50.3 ps, TNS 0
+   * - SLVT share
+     - not counted
+     - 7.5%
+   * - Utilization after placement
+     - 55%
+     - 55%
 
 Not judged
 ----------

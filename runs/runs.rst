@@ -98,3 +98,13 @@ and estimated parasitics.
      - not routed
      - 25,901 um2, 55%
      - ``placement_trial.rst``
+   * - P3
+     - 987f648
+     - placement, from a clean checkout as in CI
+     - 0 (+86.2 ps at 1,077.6 ps, +50.3 ps at 1,041.7 ps)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 25,994 um2, 55%
+     - ``placement_trial.rst``

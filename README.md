@@ -10,7 +10,7 @@ register port.
 
 <img src="runs/placed.png" width="260" alt="placed layout of ssa">
 
-The picture is the placed database of run P1: the north and south macro rows, the logic band
+The picture is the placed database of run P3: the north and south macro rows, the logic band
 between them, and the six M7 bands reserved for the top level (shaded).
 
 ## Status
@@ -28,13 +28,13 @@ not signed off**. RTL freeze has not been declared.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | run F3 |
 | Control outputs after reset, four-state | never unknown | pass | `make four-state`, CI |
 | Scan chains | 16, `clk_reg` on its own | 16 chains shift (15 of 773 or 774 flops, one of 88) | `make scan-shift` on run P0's database |
-| Cell count | about 50,000 at `MERGE_WAYS` 4 to 16 | 53,818 at 8 ways (4 ways 43,885, 16 ways 75,481) | runs P2, S1 |
+| Cell count | about 50,000 at `MERGE_WAYS` 4 to 16 | 54,701 at 8 ways (4 ways 43,885, 16 ways 75,481) | runs P3, S1 |
 | Starting utilization, aspect | 52%, 1:1.6 | 51.9%, 1.604 (core 172.368 x 276.480 um) | run P1 |
 | M7 reservation | at least a third of the tracks | 900 of 2,693 tracks in six bands | run P1 |
-| Placed setup slack at SS, 1,077.6 ps | positive | +13.1 ps, TNS 0 (ideal clocks) | run P2 |
-| Placed setup slack at SS, 1,041.7 ps (RTL gate) | within 52 ps | -22.8 ps (ideal clocks) | run P2 |
+| Placed setup slack at SS, 1,077.6 ps | positive | +86.2 ps, TNS 0 (ideal clocks) | run P3 |
+| Placed setup slack at SS, 1,041.7 ps (RTL gate) | within 52 ps | +50.3 ps, TNS 0 (ideal clocks) | run P3 |
 | Setup and hold after the clock tree | positive at SS, hold at SS and FF | +11.7 ps, hold +10.9 ps (SS), +6.7 ps (FF) | run R0 |
-| SLVT share | at most 25% | 7.2% of cells | run P1 |
+| SLVT share | at most 25% | 7.5% of cells | run P3 |
 | Static IR drop | at most 2% per rail | 0.50% (placement estimate, no clock tree) | run P0 |
 | Routed timing, DRC, LVS, antennas, power | sign-off | not run | |
 
@@ -72,7 +72,7 @@ the model's tests.
     make check-floorplan
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
-changes. `make test` takes about 32 minutes on 15 cores.
+changes. `make test` takes about 35 minutes on 15 cores.
 
 ## Open items
 
@@ -85,4 +85,4 @@ changes. `make test` takes about 32 minutes on 15 cores.
   port, because every table entry is rewritten by a last pass before it is read after a shift.
   Mutant 91 (a leaf fetching past its last run) reads words that are never presented, and
   cycle-by-cycle port traces with it on were identical to the design's.
-- CI takes about 33 minutes against an aim of 20, mostly in mutants (8.5 minutes) and placement.
+- CI takes about 35 minutes against an aim of 20, mostly in mutants (8.5 minutes) and placement.
