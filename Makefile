@@ -3,7 +3,8 @@ BUILD_DIR := build/ssa
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit four-state scan-shift function early check-floorplan-test synth signoff clean
+.PHONY: all test model cases unit four-state scan-shift function early check-floorplan-test synth signoff clean \
+  own-checks check-final slvt clock-tree scan-shift-final check-tests clock-check-test slvt-check-test
 
 all: place
 
@@ -28,6 +29,7 @@ NETLIST := $(SYNTH_NETLIST)
 SDC := constraints/ssa_func.sdc
 include flow/stages.mk
 include flow/backend.mk
+include flow/views.mk
 
 # functional checks
 model:
@@ -58,7 +60,59 @@ early: $(BUILD_DIR)/4_place.odb
 check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	DB=$(BUILD_DIR)/4_place.odb NETLIST=$(NETLIST) bash tests/floorplan_check/run.sh
 
-test: model cases unit four-state function place check-floorplan check-floorplan-test early
+# sign-off of the routed block
+# The signoff command runs every check of signoff/ssa.toml. The project's own checks cover
+# the targets that it does not measure. Both always run, and either failing fails the target.
+signoff: final views
+	@status=0; \
+	signoff run signoff/ssa.toml --out $(SIGNOFF_OUT)/ssa -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@failed=""; \
+	for check in four-state check-final slvt clock-tree scan-shift-final check-views check-tests; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+FINAL_DB := $(BUILD_DIR)/6_final.odb
+
+# utilization, aspect, keep-outs, pins, the M7 reservation with the routed wires, and chains
+check-final: $(FINAL_DB)
+	openroad -python -exit scripts/check_floorplan.py --db $(FINAL_DB) \
+	  --netlist $(NETLIST) --settings flow/scripts/settings.tcl --flow flow/scripts
+
+slvt: $(FINAL_DB)
+	openroad -python -exit scripts/check_slvt.py --db $(FINAL_DB)
+
+# skew and insertion delay of each clock at each corner, on the extracted layout
+CLOCK_CORNERS := slow typical fast
+clock-tree: $(FINAL_DB) $(VIEWS_DIR)/ssa.spef
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@for corner in $(CLOCK_CORNERS); do \
+	  ODB=$(FINAL_DB) CORNER=$$corner SDC=$(SDC) SPEF=$(VIEWS_DIR)/ssa.spef \
+	    REPORT=$(BUILD_DIR)/reports/clock_$$corner.txt \
+	    openroad -threads 4 -no_splash -exit scripts/clock_tree_report.tcl \
+	    > $(BUILD_DIR)/logs/clock_$$corner.log 2>&1 & \
+	done; wait
+	$(PYTHON) scripts/check_clock_tree.py $(foreach corner,$(CLOCK_CORNERS),$(BUILD_DIR)/reports/clock_$(corner).txt)
+
+scan-shift-final: $(FINAL_DB)
+	bash scripts/scan_shift_sim.sh $(FINAL_DB) --stitch-log $(BUILD_DIR)/logs/4_place.log
+
+# each own check seen to fail on a bad input
+check-tests: clock-check-test slvt-check-test check-floorplan-test scan-shift check-views-test
+
+clock-check-test:
+	bash tests/clock_check/run.sh
+
+slvt-check-test: $(BUILD_DIR)/4_place.odb
+	bash tests/slvt_check/run.sh $(BUILD_DIR)/4_place.odb
+
+test: model cases unit four-state function place check-floorplan check-floorplan-test clock-check-test slvt-check-test early
 
 clean:
 	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT)

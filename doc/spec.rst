@@ -477,6 +477,33 @@ synchronizers are bypassed and the SRAMs are disabled. Scan is full, with 16 cha
 ``clk_reg`` flops have their own chain, no chain ends on a synchronizer's first stage, and no chain
 mixes clocks without a lockup latch.
 
+Clock trees
+-----------
+
+Each clock has one tree from its port on the south edge. The ``clk_core`` tree reaches every
+flop, every clock gate and the 13 SRAM clock pins, and the gated branches are balanced against
+the free ones. The SRAMs are kept off the register tree while it is built, because the tree
+builder would give them a macro tree of their own and delay every register to match it. Each
+SRAM is then clocked through a chain of buffers from the root, at most 40 um apart, lengthened
+beside its pin until its clock arrives with the registers' mean at SS.
+
+.. list-table:: Tree targets, over every flop, latch and SRAM clock pin of a clock
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Reason
+   * - Skew
+     - at most 108 ps at each corner
+     - a tenth of the period, so that hold repair and on-chip variation on the unshared part
+       of the tree stay small
+   * - Insertion delay
+     - at most 540 ps at each corner
+     - half the period, for the top level's balancing (see the integration notes)
+   * - Clock-pin slew
+     - at most 60 ps at TT
+     - the kit's sign-off limit
+
 Floorplan
 ---------
 

@@ -13,8 +13,9 @@ ifeq ($(origin SDC),undefined)
 SDC := $(firstword $(shell find constraints -name '*func*.sdc' 2>/dev/null | sort))
 endif
 
-# Repair and routing results depend on the thread count, so it is fixed.
-OPENROAD := openroad -threads 4 -no_splash -exit
+# Repair and routing results depend on the thread count, so it is fixed for each stage.
+OPENROAD_CTS := openroad -threads 4 -no_splash -exit
+OPENROAD_ROUTE := openroad -threads 8 -no_splash -exit
 STAGE_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 
 .DELETE_ON_ERROR:
@@ -33,12 +34,10 @@ define stamp
 endef
 endif
 
-ifeq ($(origin run_stage),undefined)
-define run_stage
+define run_backend_stage
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
-	$(STAGE_ENV) $(OPENROAD) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+	$(STAGE_ENV) $(3) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 endef
-endif
 
 CTS_INPUTS := $(SCRIPTS)/cts.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/4_place.odb
@@ -57,15 +56,15 @@ $(STAMPS)/6_final: $(FINAL_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/5_cts
-	$(call run_stage,5_cts,cts.tcl)
+	$(call run_backend_stage,5_cts,cts.tcl,$(OPENROAD_CTS))
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/6_route
-	$(call run_stage,6_route,route.tcl)
+	$(call run_backend_stage,6_route,route.tcl,$(OPENROAD_ROUTE))
 
 # The stream is written last, so it stands for the database, DEF and netlist written
 # ahead of it in the same run.
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/6_final
-	$(call run_stage,6_final,final.tcl)
+	$(call run_backend_stage,6_final,final.tcl,$(OPENROAD_ROUTE))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.gds
 	@test -f $@

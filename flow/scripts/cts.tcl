@@ -15,9 +15,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # so it is estimated on M5.
 set_wire_rc -clock -layer M5
 
-# The SRAM clock pins stay on clk_core while the tree is built, which balances them against
-# the clock gates' subtrees. Hung after the build on the nearest ungated leaf, the north
-# banks lay 170 um from it and were clocked up to 400 ps after their data registers.
+# SRAM clock pins
+# The tree builder puts the SRAMs on a macro tree of their own and delays the whole register
+# tree to match it, which added about 150 ps of insertion in front of every register. The
+# SRAM clock pins are therefore taken off the root while the register tree is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    set root_net [$clock_pin getNet]
+    $clock_pin disconnect
+    lappend sram_clock_pins $clock_pin
+  }
+}
 
 # clock trees
 # The tree nets take no non-default rule, since timing repair after the tree can stop on
@@ -32,27 +42,78 @@ clock_tree_synthesis \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# SRAM clock buffers
-# The tree drives a fakeram clock pin over up to 100 um of wire, which gave 140 to 230 ps of
-# slew at the slow corner, so each macro gets a buffer of its own beside the pin.
+# SRAM clock chains
+# Each SRAM gets a chain of buffers from the root, at most 40 um apart, and then buffers
+# beside its pin until its clock arrives with the registers' mean at the slow corner.
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock_pin [$inst findITerm clk]
-  set tree_net [$clock_pin getNet]
-  set index [llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_ram_$index]
-  set ram_net [odb::dbNet_create $block clknet_ram_$index]
-  $ram_net setSigType CLOCK
-  $clock_pin disconnect
-  [$buffer findITerm A] connect $tree_net
-  [$buffer findITerm Y] connect $ram_net
-  $clock_pin connect $ram_net
-  lassign [$clock_pin getAvgXY] found x y
+set root_driver [$root_net getFirstOutput]
+if {$root_driver eq "NULL"} {
+  lassign [[lindex [$root_net getBTerms] 0] getFirstPinLocation] found root_x root_y
+} else {
+  lassign [[$root_driver getInst] getLocation] root_x root_y
+}
+set step [ord::microns_to_dbu 40.0]
+set chain_index 0
+
+proc add_clock_buffer {block master input_net x y} {
+  global chain_index
+  incr chain_index
+  set buffer [odb::dbInst_create $block $master clkbuf_ram_$chain_index]
+  set output_net [odb::dbNet_create $block clknet_ram_$chain_index]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
+estimate_parasitics -placement
+set target [mean_clock_arrival clk_core slow]
+puts [format "register mean arrival at the slow corner %.1f ps" $target]
+set chain_end [dict create]
+foreach clock_pin $sram_clock_pins {
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set distance [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+  set stages [expr {max(1, int(ceil(double($distance) / $step)))}]
+  set net $root_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$root_x + ($pin_x - $root_x) * $stage / $stages}]
+    set y [expr {$root_y + ($pin_y - $root_y) * $stage / $stages}]
+    set net [add_clock_buffer $block $clock_buffer $net $x $y]
+  }
+  $clock_pin connect $net
+  dict set chain_end $clock_pin $net
+}
+
+# Each round measures every SRAM clock and adds buffers beside the pins that are still early,
+# about one for each 18 ps missing.
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set early 0
+  foreach clock_pin $sram_clock_pins {
+    set pin_name [[$clock_pin getInst] getName]/clk
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set arrival [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
+    puts [format "round %d %s clock %.1f ps" $round $pin_name $arrival]
+    if {$arrival >= $target - 8.0} {
+      continue
+    }
+    incr early
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set net [dict get $chain_end $clock_pin]
+    $clock_pin disconnect
+    set count [expr {max(1, int(($target - 8.0 - $arrival) / 18.0))}]
+    for {set extra 0} {$extra < $count} {incr extra} {
+      set net [add_clock_buffer $block $clock_buffer $net $pin_x $pin_y]
+    }
+    $clock_pin connect $net
+    dict set chain_end $clock_pin $net
+  }
+  if {$early == 0} {
+    break
+  }
 }
 
 estimate_parasitics -placement
