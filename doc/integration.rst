@@ -53,9 +53,33 @@ given in the run records.
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty (one file per corner, each written in a session with
-only that corner loaded), the final netlist, SPEF and the SDC of both modes for each revision.
-Figures that rest on the SRAMs' typical-only timing view are estimates.
+``make views`` writes the following into ``build/ssa/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``ssa.gds``
+     - The final layout. The SRAMs are empty cells, because the kit has no layout for them.
+   * - ``ssa.lef``
+     - Abstract with the signal pins on M4 and M5, the M9 supply straps, and obstructions on every
+       layer the block uses, except the six M7 bands
+   * - ``ssa_slow.lib``, ``ssa_typical.lib``, ``ssa_fast.lib``
+     - Timing models at SS, TT and FF, each written in a session with only that corner loaded
+       and with the extracted parasitics
+   * - ``ssa.v``
+     - Final netlist without fill. Tap and end cells remain as unconnected instances.
+   * - ``ssa.spef``
+     - Parasitics of the final layout. The kit has one extraction rule set, so one file serves
+       every corner.
+   * - ``ssa_func.sdc``, ``ssa_shift.sdc``
+     - The block's constraints as written by the timer, with no reference to other files
+
+The timing models are written from the block's SDC without its input driving cell. They include
+the block's 5% derates and its clock uncertainty, so the top level should not apply its own
+derate to the block's arcs again. Figures that rest on the SRAMs' typical-only timing view are
+estimates.
 
 Scan
 ----

@@ -19,10 +19,11 @@ OPENROAD_ROUTE := openroad -threads 8 -no_splash -exit
 STAGE_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: cts route final FORCE
+.PHONY: cts route eco final FORCE
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/6_final.gds
 
 # content stamps, as for the earlier stages
@@ -43,13 +44,22 @@ CTS_INPUTS := $(SCRIPTS)/cts.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners
   $(BUILD_DIR)/4_place.odb
 ROUTE_INPUTS := $(SCRIPTS)/route.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/5_cts.odb
-FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_route.odb
+EXTRACT_INPUTS := $(SCRIPTS)/extract.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_route.odb
+ECO_INPUTS := $(SCRIPTS)/eco.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
+  $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef
+FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_eco.odb
 
 $(STAMPS)/5_cts: $(CTS_INPUTS) FORCE
 	@test -n "$(SDC)" || { echo "no functional SDC under constraints (set SDC)"; exit 1; }
 	$(stamp)
 
 $(STAMPS)/6_route: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/6_route_spef: $(EXTRACT_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/6_eco: $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(STAMPS)/6_final: $(FINAL_INPUTS) FORCE
@@ -60,6 +70,13 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/5_cts
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/6_route
 	$(call run_backend_stage,6_route,route.tcl,$(OPENROAD_ROUTE))
+
+$(BUILD_DIR)/6_route.spef: $(STAMPS)/6_route_spef
+	$(call run_backend_stage,6_route_spef,extract.tcl,EXTRACT_STAGE=6_route $(OPENROAD_ROUTE))
+
+# timing repair on the extracted routed layout, and routing of what it changed
+$(BUILD_DIR)/6_eco.odb: $(STAMPS)/6_eco
+	$(call run_backend_stage,6_eco,eco.tcl,$(OPENROAD_ROUTE))
 
 # The stream is written last, so it stands for the database, DEF and netlist written
 # ahead of it in the same run.

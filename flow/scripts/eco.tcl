@@ -1,0 +1,115 @@
+set script_dir [file dirname [info script]]
+source $script_dir/settings.tcl
+
+# Scan inputs get input delays so that hold repair covers them.
+set ::env(SCAN_PORT_DELAYS) 1
+read_db $build_dir/6_route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $script_dir/read_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef -corner slow $build_dir/6_route.spef
+read_spef -corner fast $build_dir/6_route.spef
+
+proc report_state {label} {
+  puts "$label:"
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay max -scenes slow -format slack_only
+  report_checks -path_delay min -scenes slow -format slack_only
+  report_checks -path_delay min -scenes fast -format slack_only
+}
+report_state "extracted timing before the ECO"
+
+# masters before the ECO, to find what it changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# clock gates
+# A gate that drives its registers without a buffer is sized up until the slew at its
+# loads is within the kit's 60 ps at the slow corner, which leaves margin at typical.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(\w+)$} $master -> size flavor]} {
+    continue
+  }
+  set output [get_pins [$inst getName]/GCLK]
+  set index [lsearch -exact $gate_sizes $size]
+  while {$index >= 0 && $index < [llength $gate_sizes] - 1} {
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst <= 60.0} {
+      break
+    }
+    incr index
+    replace_cell [get_cells [$inst getName]] [lindex $gate_sizes $index]_ASAP7_75t_$flavor
+  }
+}
+
+# timing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+repair_design
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_dont_use {HB*_ASAP7_75t_*}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*_ASAP7_75t_*}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Only new and changed cells move in legalization, and their nets are routed again.
+set changed_nets [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $master} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed_nets] nets rerouted"
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
+
+detailed_route \
+  -output_drc $build_dir/reports/6_eco_drc.rpt \
+  -save_guide_updates \
+  -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+write_db $build_dir/6_eco.odb
+
+estimate_parasitics -global_routing
+report_state "after the ECO, global route estimate"
+report_design_area
