@@ -105,7 +105,7 @@ detailed_route \
   -save_guide_updates \
   -verbose 1
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement [concat {*}[lmap flavor {R L SL} {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
 check_placement -verbose
 global_connect
 write_db $build_dir/6_eco.odb

@@ -70,8 +70,13 @@ detailed_route \
   -save_guide_updates \
   -verbose 1
 
+# The routed database is kept before fill, so that a failure after the router's hour of
+# work costs only the steps after it.
+write_db $build_dir/6_route_unfilled.odb
+
 # fill every row, then tie the new cells to the supplies
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavor has its own implant layer, so every flavor's fillers are offered.
+filler_placement [concat {*}[lmap flavor {R L SL} {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
 check_placement -verbose
 global_connect
 write_db $build_dir/6_route.odb
