@@ -19,12 +19,13 @@ OPENROAD_ROUTE := openroad -threads 8 -no_splash -exit
 STAGE_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: cts route eco final FORCE
+.PHONY: cts route eco final routed-image FORCE
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/6_final.gds
+routed-image: $(BUILD_DIR)/routed.png
 
 # content stamps, as for the earlier stages
 ifeq ($(origin stamp),undefined)
@@ -85,5 +86,13 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/6_final
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.gds
 	@test -f $@
+
+$(STAMPS)/routed_image: $(SCRIPTS)/layout_image.tcl $(BUILD_DIR)/6_final.odb FORCE
+	$(stamp)
+
+# save_image needs a Qt platform even without a display
+$(BUILD_DIR)/routed.png: export QT_QPA_PLATFORM = offscreen
+$(BUILD_DIR)/routed.png: $(STAMPS)/routed_image
+	$(call run_backend_stage,routed_image,layout_image.tcl,IMAGE_STAGE=6_final IMAGE=routed.png $(OPENROAD_ROUTE))
 
 FORCE:

@@ -108,3 +108,43 @@ and estimated parasitics.
      - not routed
      - 25,994 um2, 55%
      - ``placement_trial.rst``
+   * - C1
+     - 0d089b4 scripts, database of P3
+     - clock tree with the SRAMs on the tree builder's macro tree
+     - -5.3 ps after the tree
+     - -5.3 ps
+     - +13.2 ps SS, +5.4 ps FF
+     - not routed
+     - not routed
+     - 27,502 um2, 58%
+     - ``clock_tree_sram_chains.rst``
+   * - C2
+     - c0d62cb, database of P3
+     - clock tree with the SRAMs on balanced chains from the root
+     - +14.1 ps after the tree
+     - 0
+     - +12.5 ps SS, +5.5 ps FF
+     - not routed
+     - not routed
+     - 27,400 um2, 57%
+     - ``clock_tree_sram_chains.rst``
+   * - R1
+     - c0d62cb route stage, tree of C1
+     - detailed route with no violation, then stopped in fill (DPL-0050)
+     - +13.2 ps at global route
+     - 0
+     - +17.5 ps SS, +9.8 ps FF at global route
+     - 0
+     - 0 after 8 router iterations, database lost
+     -
+     - ``route_first_pass.rst``
+   * - R2
+     - c0d62cb route stage, tree of C2
+     - stopped in detailed route, which would have met the same fill error
+     - +27.2 ps at global route
+     - 0
+     - +18.4 ps SS, +10.0 ps FF at global route
+     - 0
+     - not finished
+     -
+     - ``route_first_pass.rst``

@@ -25,12 +25,11 @@ proc report_state {label} {
 report_state "extracted timing before the ECO"
 
 # masters before the ECO, to find what it changed
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
-global_route -start_incremental
 
 # clock gates
 # A gate that drives its registers without a buffer is sized up until the slew at its
@@ -86,6 +85,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -1,6 +1,8 @@
-read_db $::env(BUILD_DIR)/4_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "4_place"}]
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "placed.png"}]
+read_db $::env(BUILD_DIR)/$stage.odb
 
-# cells, macros, pins and the M7 reservation, without the power grid
+# cells, macros, pins, wires and the M7 reservation, without the power grid
 save_image -width 900 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [file normalize $::env(BUILD_DIR)/placed.png]
+  [file normalize $::env(BUILD_DIR)/$image]
