@@ -46,3 +46,13 @@ gaps beside LVT cells had no filler. The routed database was lost with the sessi
 have met the same error and was stopped in its third routing iteration. The stage now offers
 the fillers of all three flavors, which fill the placed database of run C2 with no error, and
 writes the routed database before fill as well. R2 was started again with that change as run R3.
+
+Run R3 repeated R2 with the fill fix. Global routing and its repair gave the same figures as
+R2, with 333 hold buffers, and detailed routing reached no violation in eight iterations and
+54.3 minutes (26,238, 5,704, 4,586, 296, 33, 2, 2 and 0 violations). Fill then placed 547,267
+fillers, and the stage stopped in its closing report on a wire-length sum that read a
+non-numeric value, after the routed and filled database had been written. make removed that
+database as the output of a failed step. The report was dropped from the stage, and the last
+four steps of the stage (fill, placement check, supply connection, write) were run again by hand
+on the database kept before fill, which gives the same database as a full run of the fixed
+stage.

@@ -82,14 +82,6 @@ global_connect
 write_db $build_dir/6_route.odb
 
 # figures
-set wire_length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    set wire_length [expr {$wire_length + [$wire getLength]}]
-  }
-}
-puts [format "signal wire length %.0f um" [ord::dbu_to_microns $wire_length]]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
