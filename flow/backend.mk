@@ -48,7 +48,7 @@ ROUTE_INPUTS := $(SCRIPTS)/route.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_cor
 EXTRACT_INPUTS := $(SCRIPTS)/extract.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_route.odb
 ECO_INPUTS := $(SCRIPTS)/eco.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef
-FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_eco.odb
+FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_route.odb
 
 $(STAMPS)/5_cts: $(CTS_INPUTS) FORCE
 	@test -n "$(SDC)" || { echo "no functional SDC under constraints (set SDC)"; exit 1; }
@@ -77,7 +77,7 @@ $(BUILD_DIR)/6_route.spef: $(STAMPS)/6_route_spef
 
 # timing repair on the extracted routed layout, and routing of what it changed
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/6_eco
-	$(call run_backend_stage,6_eco,eco.tcl,$(OPENROAD_ROUTE))
+	$(call run_backend_stage,6_eco,eco.tcl,ECO_LOG=$(LOGS)/6_eco.log $(OPENROAD_ROUTE))
 
 # The stream is written last, so it stands for the database, DEF and netlist written
 # ahead of it in the same run.

@@ -55,6 +55,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan output buffers
+# Each scan output comes from the gate that holds it low in function, and a port needs a
+# buffer of its own in front of it.
+foreach port [get_ports {scan_out[*]}] {
+  set bterm [$block findBTerm [get_name $port]]
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  regexp {\[([0-9]+)\]} [get_name $port] -> chain
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name scan_out_buffer_$chain
+}
+
 # timing
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 repair_design
@@ -100,10 +116,35 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
 
-detailed_route \
-  -output_drc $build_dir/reports/6_eco_drc.rpt \
-  -save_guide_updates \
-  -verbose 1
+# The router can find no access point on a pin beside a moved cell (DRT-1231), on a net the
+# ECO did not touch. The nets of that pin's cell are then unrouted too and the router runs again.
+proc route_eco {build_dir} {
+  detailed_route \
+    -output_drc $build_dir/reports/6_eco_drc.rpt \
+    -save_guide_updates \
+    -verbose 1
+}
+for {set attempt 1} {[catch {route_eco $build_dir} message]} {incr attempt} {
+  if {$attempt > 3 || ![info exists ::env(ECO_LOG)]} {
+    error $message
+  }
+  set log [open $::env(ECO_LOG)]
+  set pins [dict create]
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+    dict set pins $pin 1
+  }
+  close $log
+  foreach pin [dict keys $pins] {
+    set inst [$block findInst [file dirname $pin]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        puts "eco: unrouting [$net getName] beside $pin"
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
 
 filler_placement [concat {*}[lmap flavor {R L SL} {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
 check_placement -verbose
