@@ -93,6 +93,6 @@ $(STAMPS)/routed_image: $(SCRIPTS)/layout_image.tcl $(BUILD_DIR)/6_final.odb FOR
 # save_image needs a Qt platform even without a display
 $(BUILD_DIR)/routed.png: export QT_QPA_PLATFORM = offscreen
 $(BUILD_DIR)/routed.png: $(STAMPS)/routed_image
-	$(call run_backend_stage,routed_image,layout_image.tcl,IMAGE_STAGE=6_final IMAGE=routed.png $(OPENROAD_ROUTE))
+	$(call run_backend_stage,routed_image,layout_image.tcl,IMAGE_STAGE=6_final IMAGE=routed.png IMAGE_WIDTH=450 $(OPENROAD_ROUTE))
 
 FORCE:

@@ -148,3 +148,23 @@ and estimated parasitics.
      - not finished
      -
      - ``route_first_pass.rst``
+   * - R3
+     - 77005bb, tree of C2
+     - detailed route with no violation, fill, GDS
+     - +27.2 ps at global route, -21.7 ps extracted (3 endpoints)
+     - -30.7 ps extracted
+     - -4.5 ps FF, +5.2 ps SS, extracted
+     - 0
+     - 0 router markers after 8 iterations
+     - 65,254 cells, taps and fill aside
+     - ``route_first_pass.rst``
+   * - SO1
+     - this commit, layout of R3
+     - full signoff run in func and shift at SS, TT and FF
+     - -21.7 ps
+     - -30.7 ps
+     - -4.5 ps FF
+     - 0
+     - see the record
+     -
+     - ``signoff_first_run.rst``

@@ -343,9 +343,11 @@ def wire_boxes(wire):
                 if via_layer is not None and via_layer.getType() == "ROUTING" and last_x is not None:
                     boxes.append((last_x + via_box.xMin(), last_x + via_box.xMax(), via_layer.getName()))
             layer = via.getTopLayer() if via.getBottomLayer() == layer else via.getBottomLayer()
-        elif opcode == odb.dbWireDecoder.RECT:
-            rect = decoder.getRect()
-            boxes.append((last_x + rect[0], last_x + rect[2], layer.getName()))
+        elif opcode == odb.dbWireDecoder.RECT and last_x is not None:
+            # The decoder's patch offsets can't be read from Python. A patch lies within one
+            # pitch of its point, so that span stands for it.
+            pitch = layer.getPitch()
+            boxes.append((last_x - pitch, last_x + pitch, layer.getName()))
     return boxes
 
 

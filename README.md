@@ -5,38 +5,49 @@ chip. It cuts the figures of a segment into shots that each lie in one sub-field
 2,048 shots by sub-field through a sorting network and an eight-way merge tree over two SRAM sort
 buffers, and sends them to the deflection sequencer in an order in which consecutive sub-fields do
 not touch wherever the segment allows. It is one hardened block, `ssa`, in ASAP7 with 13 SRAM
-macros and about 54,000 cells, clocked at 928 MHz (960 MHz after the late change) with a 100 MHz
+macros and about 55,000 cells, clocked at 928 MHz (960 MHz after the late change) with a 100 MHz
 register port.
 
-<img src="runs/placed.png" width="260" alt="placed layout of ssa">
+<img src="runs/routed.png" width="260" alt="routed layout of ssa">
 
-The picture is the placed database of run P3: the north and south macro rows, the logic band
-between them, and the six M7 bands reserved for the top level (shaded).
+The picture is the routed database of run R3: the north and south macro rows, the logic band
+between them, and the six M7 bands reserved for the top level (shaded), which no wire of the
+block enters.
 
 ## Status
 
-The block is placed on its designed floorplan at 928 MHz, and a first clock tree and global route
-have been tried. Detailed routing, GDS and the full sign-off run are not done, so **the design is
-not signed off**. RTL freeze has not been declared.
+The block is routed to GDS at 928 MHz with no router violation (run R3), and the full
+`signoff run` has been made on that layout in both modes at SS, TT and FF (run SO1). It ends
+in **SIGNOFF OPEN**: every failing item is listed in `signoff/pending` with its figure, so **the
+design is not signed off**. The misses are small setup and hold misses at the slow and fast
+corners, 20 signal pins over the slew limit, scan outputs without a port buffer, and slow clock
+edges in the interleaver's directory. The ECO stage that should remove the first three has not
+yet routed clean (run E1).
+
+**RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
+outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
+the synthesized area (24,762.3 um2 of cells and macros) at an aspect of 1.604. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained output | at most 5.0 cycles per shot | 3.426 | bench `workload`, run F3 |
 | Longest output pause between segments | at most 3,000 cycles | 2,536 | bench `slow`, run F3 |
-| Testbench on RTL | every run passes | 10 of 10 runs pass | run F3 |
-| Line and branch coverage | 90% | 99.6% lines, 99.3% branches | run F3 |
+| Testbench on RTL | every run passes | 10 of 10 runs pass | run SO1 |
+| Line and branch coverage | 90% | 99.6% lines, 99.3% branches | run F3, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | run F3 |
-| Control outputs after reset, four-state | never unknown | pass | `make four-state`, CI |
-| Scan chains | 16, `clk_reg` on its own | 16 chains shift (15 of 773 or 774 flops, one of 88) | `make scan-shift` on run P0's database |
-| Cell count | about 50,000 at `MERGE_WAYS` 4 to 16 | 54,701 at 8 ways (4 ways 43,885, 16 ways 75,481) | runs P3, S1 |
-| Starting utilization, aspect | 52%, 1:1.6 | 51.9%, 1.604 (core 172.368 x 276.480 um) | run P1 |
-| M7 reservation | at least a third of the tracks | 900 of 2,693 tracks in six bands | run P1 |
-| Placed setup slack at SS, 1,077.6 ps | positive | +86.2 ps, TNS 0 (ideal clocks) | run P3 |
-| Placed setup slack at SS, 1,041.7 ps (RTL gate) | within 52 ps | +50.3 ps, TNS 0 (ideal clocks) | run P3 |
-| Setup and hold after the clock tree | positive at SS, hold at SS and FF | +11.7 ps, hold +10.9 ps (SS), +6.7 ps (FF) | run R0 |
-| SLVT share | at most 25% | 7.5% of cells | run P3 |
-| Static IR drop | at most 2% per rail | 0.50% (placement estimate, no clock tree) | run P0 |
-| Routed timing, DRC, LVS, antennas, power | sign-off | not run | |
+| Control outputs after reset, four-state | never unknown | pass | `make four-state` |
+| Scan chains | 16, `clk_reg` on its own | 16 chains of 88 to 777 flops shift through | `make scan-shift-final`, run R3 |
+| Cell count | about 50,000 | 49,851 logic cells synthesized, 65,254 after the tree, repair and routing (taps and fill aside) | runs SO1, R3 |
+| Starting utilization, aspect | 52%, 1:1.6 | 52.0%, 1.604 | run R3 |
+| M7 reservation | at least a third of the tracks, no block shape | 900 of 2,693 tracks in six bands, no wire in them | run R3 |
+| Setup slack at SS, extracted | not negative | -21.7 ps, 3 of 25,574 endpoints, TNS -30.7 ps | run SO1 |
+| Hold slack at FF and SS, extracted | not negative | -4.5 ps at FF (10 endpoints), +5.2 ps at SS | run SO1 |
+| Routing | no violation | 0 router markers, LVS and grid pass | runs R3, SO1 |
+| Clock-pin slew at TT | at most 60 ps | 126.2 ps, 68 of 11,741 pins over | run SO1 |
+| Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 206.1 ps at SS, 135.6 ps at TT over registers alone; latest insertion 568.8 ps at SS | run R3, `make clock-tree` |
+| SLVT share | at most 25% | 6.4% of cells | run R3 |
+| Static IR drop | at most 2% per rail | see run SO1 | run SO1 |
 
 Run records are in [runs/](runs/runs.rst). Figures that involve the SRAMs rest on their
 typical-only timing view and are estimates.
@@ -50,39 +61,60 @@ typical-only timing view and are estimates.
 | `model/` | Python reference model and its tests |
 | `tests/cases/` | Testbench stimulus and expected results, generated by `tests/gen_cases.py` from the model |
 | `tests/unit/` | Unit testbenches of the merge tree, writer, sorting network, sequencer, interleaver, front end and register port |
+| `tests/*_check/`, `tests/scan_shift/` | Tests that show each of the project's own checks failing on a bad input |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the block's own OpenROAD stages (floorplan, power grid, placement, scan) |
-| `scripts/` | The floorplan and scan check |
-| `signoff/` | Sign-off configuration and the specification's locked limits |
+| `flow/` | ORFS synthesis settings and the block's own OpenROAD stages: floorplan, power grid, placement with scan, clock tree, routing, ECO, final, hand-off views |
+| `scripts/` | The project's own checks: floorplan and scan, SLVT share, clock tree, views, four-state and scan shift simulations |
+| `signoff/` | Sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
-| `runs/` | Run table and run records |
+| `runs/` | Run table, run records and `signoff.csv` |
 
 ## Use
 
-The tools are the machine's installed OpenROAD, ORFS (`$FLOW_HOME`), Yosys, Verilator, Icarus and
-the `signoff` command, which is the project's sign-off and is required. Python 3 with pytest runs
-the model's tests.
+The tools are the machine's installed OpenROAD, ORFS (`$FLOW_HOME`), Yosys, Verilator, Icarus,
+KLayout and the `signoff` command, which is the project's sign-off and is required. Python 3 with
+pytest runs the model's tests.
 
     make test        # model, cases, unit tests, four-state check, signoff lock/design/bench/
-                     # coverage/mutants, synthesis and placement, floorplan check, signoff --early
+                     # coverage/mutants, synthesis and placement, floorplan check, the checks'
+                     # own tests, signoff --early
     make synth       # ORFS synthesis into build/ssa/synth
-    make place       # floorplan, power grid and placement into build/ssa
-    make cts route final   # clock tree, routing, GDS (first version, not yet complete)
-    make scan-shift  # gate-level shift through every chain of the placed netlist
-    make check-floorplan
+    make place       # floorplan, power grid and placement with scan into build/ssa
+    make final       # clock tree, routing and GDS
+    make views       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/ssa/views
+    make signoff     # everything above, the full signoff run and every own check
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
-changes. `make test` takes about 35 minutes on 15 cores.
+changes. `make test` takes about 25 minutes on 15 cores, and `make signoff` from a clean
+checkout about four hours, most of it in detailed routing (55 minutes on 8 threads) and the
+signoff run.
+
+The project's own checks, run by `make signoff`, cover what the signoff command does not
+measure: the four-state simulation, utilization, aspect and the M7 reservation with the routed
+wires (`check-final`), the SLVT share, clock skew and insertion delay at SS, TT and FF on the
+extracted layout (`clock-tree`), a gate-level shift through every scan chain
+(`scan-shift-final`) and the hand-off views (`check-views`). Each has a test that shows it
+failing on a bad input (`make check-tests`).
 
 ## Open items
 
-- Detailed routing, GDS, hand-off views and the full `signoff run` (extracted timing in both
-  modes at every corner, DRC, LVS, power and IR on the routed design, equivalence, crossings,
-  gate simulation). The first clock tree spreads `clk_core` over about 280 ps, which costs 7,447
-  hold buffers (run R0).
-- The 60 ps clock-pin slew limit at the typical corner has not been measured.
+- Run SO1's misses, each in `signoff/pending`: setup at SS (-21.7 ps, 3 endpoints in the
+  interleaver), hold at FF (-4.5 ps, 10 scan inputs), 20 signal pins over the 320 ps slew limit
+  and one over its capacitance limit, the 16 scan outputs driven by their gating AND without a
+  port buffer, and clock-pin slew at TT up to 126 ps against 60 ps.
+- The ECO stage (`make eco`) repairs the first four on the extracted layout, but its first
+  round stopped in detailed routing on DRT-1231, a pin without an access point beside a moved
+  cell (run E1). The final stage takes the routed database without the ECO until a round routes
+  clean.
+- The interleaver's 256 directory entries each have a clock gate, and the tree builder leaves
+  the flops of one entry spread over up to 60 um behind one leaf buffer, so their clock edges
+  reach 126 ps at TT. The same tree misses the project's skew target (206 ps at SS against
+  108 ps) and, at its latest sink, the insertion target (569 ps against 540 ps).
+- The SRAM clock chains were balanced on the flow's M5 wire estimate, and on the extracted
+  layout the SRAMs are clocked about 95 ps ahead of the registers' mean at SS.
 - Two mutants survive. Mutant 20 (the table SRAM not disabled while `scan_en` is 1) changes no
   port, because every table entry is rewritten by a last pass before it is read after a shift.
   Mutant 91 (a leaf fetching past its last run) reads words that are never presented, and
   cycle-by-cycle port traces with it on were identical to the design's.
-- CI takes about 35 minutes against an aim of 20, mostly in mutants (8.5 minutes) and placement.
+- signoff searches no crossing in `shift` mode, so the entry for the reset pins in that mode is
+  listed with its reason and not verified.
