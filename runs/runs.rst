@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is at SS (0.63 V,
+Each run that decided something has a record beside this table. ``signoff.csv`` holds the main
+figures of the last full signoff run and is written by ``signoff run --record``. Timing is at SS (0.63 V,
 100 C) with 5% OCV and the specification's uncertainty. Placement-stage timing uses ideal clocks
 and estimated parasitics.
 
@@ -158,13 +159,33 @@ and estimated parasitics.
      - 0 router markers after 8 iterations
      - 65,254 cells, taps and fill aside
      - ``route_first_pass.rst``
+   * - E1
+     - a69c9d2 ECO stage, layout of R3
+     - two ECO rounds, both stopped in detailed routing (DRT-1231)
+     - repaired before routing
+     -
+     - +5.0 ps after hold repair, estimate
+     - 0
+     - not routed
+     -
+     - ``eco_first_round.rst``
    * - SO1
-     - this commit, layout of R3
-     - full signoff run in func and shift at SS, TT and FF
+     - a69c9d2, layout of R3
+     - full signoff run in func and shift at SS, TT and FF, ended FAIL with no pending list read
      - -21.7 ps
      - -30.7 ps
      - -4.5 ps FF
      - 0
-     - see the record
-     -
+     - 0 router markers, DRC and LVS pass
+     - 10,056 um2 of cells, 57.6% with taps and macros
+     - ``signoff_first_run.rst``
+   * - SO2
+     - this commit, layout of R3
+     - SO1 repeated with the pending list
+     - -21.7 ps
+     - -30.7 ps
+     - -4.5 ps FF
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 10,056 um2 of cells, 57.6% with taps and macros
      - ``signoff_first_run.rst``

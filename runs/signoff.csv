@@ -1,0 +1,24 @@
+name,figure,value
+ssa,bench_cycles_per_shot,3.426
+ssa,bench_discarded_acks,0
+ssa,bench_longest_pause_cycles,2536
+ssa,bench_r2_segment0_cycles_per_shot,1
+ssa,bench_r2_segment1_cycles_per_shot,1
+ssa,bench_r2_segment2_cycles_per_shot,1
+ssa,bench_r2_segment3_cycles_per_shot,1.015
+ssa,bench_r8_touching_pairs,6
+ssa,bench_resets_with_output,21
+ssa,bench_touching_pairs,2
+ssa,cell_area_um2,10055.9
+ssa,core_area_um2,47656.3
+ssa,die_area_um2,49614
+ssa,excepted_endpoints,310
+ssa,exceptions,17
+ssa,hold_slack_ns,-0.004519
+ssa,max_delays_ns,11.0776
+ssa,period_ns,1.0776
+ssa,power_mw,81.1088
+ssa,setup_slack_ns,-0.021658
+ssa,synth_cells,54688
+ssa,timed_endpoints,51375
+ssa,wire_length_um,714327

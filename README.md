@@ -17,9 +17,9 @@ block enters.
 ## Status
 
 The block is routed to GDS at 928 MHz with no router violation (run R3), and the full
-`signoff run` has been made on that layout in both modes at SS, TT and FF (run SO1). It ends
-in **SIGNOFF OPEN**: every failing item is listed in `signoff/pending` with its figure, so **the
-design is not signed off**. The misses are small setup and hold misses at the slow and fast
+`signoff run` has been made on that layout in both modes at SS, TT and FF (runs SO1 and SO2).
+25 checks pass and three fail, and every failing item is listed in `signoff/pending` with its
+figure, so **the design is not signed off**. The misses are small setup and hold misses at the slow and fast
 corners, 20 signal pins over the slew limit, scan outputs without a port buffer, and slow clock
 edges in the interleaver's directory. The ECO stage that should remove the first three has not
 yet routed clean (run E1).
@@ -47,7 +47,8 @@ need a reason from a report, a review or a failing test.
 | Clock-pin slew at TT | at most 60 ps | 126.2 ps, 68 of 11,741 pins over | run SO1 |
 | Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 206.1 ps at SS, 135.6 ps at TT over registers alone; latest insertion 568.8 ps at SS | run R3, `make clock-tree` |
 | SLVT share | at most 25% | 6.4% of cells | run R3 |
-| Static IR drop | at most 2% per rail | see run SO1 | run SO1 |
+| Static IR drop | at most 2% per rail | 0.38% (2.65 mV), an estimate with the SRAM power the specification assigns | run SO1 |
+| Power at 928 MHz | (reported) | 81.1 mW on the workload, 71.2 mW of it in the SRAMs | run SO1 |
 
 Run records are in [runs/](runs/runs.rst). Figures that involve the SRAMs rest on their
 typical-only timing view and are estimates.
