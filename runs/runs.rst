@@ -6,6 +6,18 @@ figures of the last full signoff run and is written by ``signoff run --record``.
 100 C) with 5% OCV and the specification's uncertainty. Placement-stage timing uses ideal clocks
 and estimated parasitics.
 
+RTL freeze
+----------
+
+RTL freeze is declared on the RTL of commit 987f648, which no later commit changes, after the
+full signoff run called for no RTL change. The outline is fixed with it at a die of 176.688 x
+280.800 um and a core of 172.368 x 276.480 um, 52.0% of the synthesized area (24,762.3 um2 of
+cells and macros) at an aspect of 1.604. A later RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI.
+
+Run table
+---------
+
 .. list-table::
    :header-rows: 1
 

@@ -86,7 +86,7 @@ pytest runs the model's tests.
     make signoff     # everything above, the full signoff run and every own check
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
-changes. `make test` takes about 25 minutes on 15 cores, and `make signoff` from a clean
+changes. `make test` took 31 minutes on 15 cores beside other runs, and `make signoff` from a clean
 checkout about four hours, most of it in detailed routing (55 minutes on 8 threads) and the
 signoff run.
 
