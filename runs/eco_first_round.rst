@@ -34,11 +34,13 @@ routing::
    [ERROR DRT-1231] Pin u_interleaver.entry\[58\].first\[1\]$_DFF_P_/SE does not have access point
 
 The flop was not touched by the ECO. The retry took the wires off all of its nets (its clock
-leaf, its scan-enable and data nets) and routed again, and the router stopped on the same pin,
-so the cause is the flop's access in its new neighbourhood, not its wiring. A cell legalized
-beside it is the likely cause. The round was stopped after the second failure, before it wrote
-a database, so the neighbour was not identified. The final stage therefore uses the routed database of run R3
-without the ECO, and run SO1 signs off that layout.
+leaf, its scan-enable and data nets) and routed again, and the router stopped on the same pin.
+A third round, stopped before detailed routing, wrote its database: the flop and its
+neighbours in the row (``hold14245`` abutting on the west, ``place9007`` 0.6 um to the east)
+stand exactly as in run R3, where the router found access to the pin. Legalization in that
+row is therefore not the cause. The rows above and below were not compared, and the cause was
+not found. What differs from run R3 is that the
+router now starts with the other nets' wires in place.
 
-Not tried: excluding the sites around locked cells' pins from legalization, or moving the
-offending neighbour with the flop's access checked before routing.
+Not tried: taking the wires off every net within a few microns of the pin, or moving the flop
+by one site before routing.

@@ -103,10 +103,11 @@ failing on a bad input (`make check-tests`).
   interleaver), hold at FF (-4.5 ps, 10 scan inputs), 20 signal pins over the 320 ps slew limit
   and one over its capacitance limit, the 16 scan outputs driven by their gating AND without a
   port buffer, and clock-pin slew at TT up to 126 ps against 60 ps.
-- The ECO stage (`make eco`) repairs the first four on the extracted layout, but its first
-  round stopped in detailed routing on DRT-1231, a pin without an access point beside a moved
-  cell (run E1). The final stage takes the routed database without the ECO until a round routes
-  clean.
+- The ECO stage (`make eco`) repairs setup, hold, slew and capacitance on the extracted layout
+  and buffers the scan outputs, but its rounds stopped in detailed routing on DRT-1231, a flop's
+  scan-enable pin with no access point, whose row neighbours are unchanged from run R3 (run E1).
+  The cause is not found. The final stage takes the routed database without the ECO until a
+  round routes clean.
 - The interleaver's 256 directory entries each have a clock gate, and the tree builder leaves
   the flops of one entry spread over up to 60 um behind one leaf buffer, so their clock edges
   reach 126 ps at TT. The same tree misses the project's skew target (206 ps at SS against
