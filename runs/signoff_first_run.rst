@@ -5,7 +5,8 @@ Run SO1 is ``signoff run signoff/ssa.toml --record`` on the routed layout of run
 stage without ECO), in ``func`` and ``shift`` at SS, TT and FF. It took 45 minutes on 8
 threads. 25 checks passed, three failed, and six had nothing to judge. The pending list was
 written while the run was going, after the failures had shown, so the run read none and ended
-``SIGNOFF FAIL``. Run SO2 repeats the whole run with the pending list in place.
+``SIGNOFF FAIL``. Run SO2 repeated the whole run with the pending list in place, gave the same items and figures,
+and ended ``SIGNOFF OPEN ssa (not signed off): 25 passed; open: slack, clocks, electrical``.
 
 .. list-table:: Checks of run SO1
    :header-rows: 1

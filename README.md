@@ -18,8 +18,8 @@ block enters.
 
 The block is routed to GDS at 928 MHz with no router violation (run R3), and the full
 `signoff run` has been made on that layout in both modes at SS, TT and FF (runs SO1 and SO2).
-25 checks pass and three fail, and every failing item is listed in `signoff/pending` with its
-figure, so **the design is not signed off**. The misses are small setup and hold misses at the slow and fast
+Run SO2 ends in **SIGNOFF OPEN**: 25 checks pass, and the three that fail are open on the
+items listed in `signoff/pending` with their figures, so **the design is not signed off**. The misses are small setup and hold misses at the slow and fast
 corners, 20 signal pins over the slew limit, scan outputs without a port buffer, and slow clock
 edges in the interleaver's directory. The ECO stage that should remove the first three has not
 yet routed clean (run E1).
