@@ -16,13 +16,13 @@ block enters.
 
 ## Status
 
-The block is routed to GDS at 928 MHz with no router violation (run R3), and the full
-`signoff run` has been made on that layout in both modes at SS, TT and FF (runs SO1 and SO2).
-Run SO2 ends in **SIGNOFF OPEN**: 25 checks pass, and the three that fail are open on the
-items listed in `signoff/pending` with their figures, so **the design is not signed off**. The misses are small setup and hold misses at the slow and fast
-corners, 20 signal pins over the slew limit, scan outputs without a port buffer, and slow clock
-edges in the interleaver's directory. The ECO stage that should remove the first three has not
-yet routed clean (run E1).
+The block is routed to GDS at 928 MHz with no router violation (run R3), and the full `signoff
+run` has been made on that layout in both modes at SS, TT and FF (runs SO1 and SO2). Run SO2 ends
+in **SIGNOFF OPEN**: 25 checks pass, and the three that fail are open on the items listed in
+`signoff/pending` with their figures, so **the design is not signed off**. The misses are small
+setup and hold misses at the slow and fast corners, 20 signal pins over the slew limit, scan
+outputs without a port buffer, and slow clock edges in the interleaver's directory. The ECO stage
+that should remove the first three has not yet routed clean (run E1).
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
