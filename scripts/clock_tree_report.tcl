@@ -2,20 +2,11 @@
 # REPORT (output file), SDC, and SPEF (optional; without it parasitics are estimated from the
 # global routes, or from placement where there are none)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set corner $::env(CORNER)
-set corner_code [dict get {slow SS typical TT fast FF} $corner]
+set corner_name $::env(CORNER)
 
 # one corner per session
-source $platform_dir/liberty_suppressions.tcl
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {L R SL} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_code}_nldm_$version.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_code}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+set corner [dict get {slow SS typical TT fast FF} $corner_name]
+source [file dirname [info script]]/../flow/scripts/views_libraries.tcl
 
 read_db $::env(ODB)
 set ::clock_tree_built 1
@@ -90,7 +81,7 @@ proc report_sinks {output clock_name group pins} {
 }
 
 set output [open $::env(REPORT) w]
-puts $output "corner $corner"
+puts $output "corner $corner_name"
 puts $output "parasitics $parasitics"
 set failures 0
 set macro_masters {}
