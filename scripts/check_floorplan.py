@@ -119,6 +119,22 @@ def main():
     report(setting_ok, "outline settings",
            f"core_utilization {settings.get('core_utilization')}, core_aspect {settings.get('core_aspect')}")
 
+    # frozen outline
+    outline = settings.get("core_outline", "").split()
+    margin = float(settings.get("core_margin", "nan"))
+    if len(outline) != 2:
+        report(False, "frozen outline", "settings give no core_outline")
+    else:
+        frozen_width, frozen_height = (float(value) for value in outline)
+        die_width = um(die.dx())
+        die_height = um(die.dy())
+        outline_ok = abs(core_width - frozen_width) < 1e-3 and abs(core_height - frozen_height) < 1e-3 \
+            and abs(die_width - frozen_width - 2 * margin) < 1e-3 and abs(die_height - frozen_height - 2 * margin) < 1e-3 \
+            and abs(um(core.xMin()) - margin) < 1e-3 and abs(um(core.yMin()) - margin) < 1e-3
+        report(outline_ok, "frozen outline",
+               f"core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x {die_height:.3f} um "
+               f"(frozen core {frozen_width:.3f} x {frozen_height:.3f} um, margin {margin:.3f} um)")
+
     # macros
     insts = list(block.getInsts())
     rams = [inst for inst in insts if inst.getMaster().getName() == RAM]

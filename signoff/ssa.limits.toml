@@ -72,3 +72,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_shot"
 max = 5.0
+
+# outline fixed at rtl freeze: die 176.688 x 280.800 um
+[[goal]]
+figure = "die_area_um2"
+max = 49614.0

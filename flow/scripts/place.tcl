@@ -29,6 +29,17 @@ if {[file exists $script_dir/scan_stitch.tcl]} {
 # design is legal. The second repair covers nets that legalization stretched.
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports skips the scan outputs, which case analysis holds low in function, so
+# each gets its buffer here.
+foreach port [get_ports {scan_out[*]}] {
+  set bterm [$block findBTerm [get_name $port]]
+  lassign [$bterm getFirstPinLocation] found x y
+  regexp {\[([0-9]+)\]} [get_name $port] -> chain
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name scan_out_buffer_$chain
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 detailed_placement

@@ -5,6 +5,9 @@ set build_dir $::env(BUILD_DIR)
 set core_utilization 0.52
 set core_aspect 1.6
 set core_margin 2.16
+
+# outline frozen at rtl freeze (die 176.688 x 280.800 um)
+set core_outline {172.368 276.480}
 set pin_channel 18.0
 set macro_halo 1.08
 set table_east_gap 16.2

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The floorplan check passes the placed database and rejects a copy whose six M7
-# bands are each one track narrower.
+# bands are each one track narrower, and a copy whose die is one site wider than the
+# frozen outline.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
@@ -35,3 +36,18 @@ if ! grep -q "^FAIL m7 band tracks" "$work/narrow_check.log"; then
 fi
 grep "^FAIL" "$work/narrow_check.log"
 echo "PASS: narrowed bands are rejected"
+
+openroad -python tests/floorplan_check/wider_die.py "$db" "$work/wider.odb" > "$work/wider.log" 2>&1 \
+  || { cat "$work/wider.log"; exit 1; }
+if check "$work/wider.odb" "$work/wider_check.log"; then
+  cat "$work/wider_check.log"
+  echo "FAIL: the check passes a die one site wider than the frozen outline"
+  exit 1
+fi
+if ! grep -q "^FAIL frozen outline" "$work/wider_check.log"; then
+  cat "$work/wider_check.log"
+  echo "FAIL: the wider die fails for another reason"
+  exit 1
+fi
+grep "^FAIL" "$work/wider_check.log"
+echo "PASS: a die off the frozen outline is rejected"
