@@ -3,7 +3,7 @@ BUILD_DIR := build/ssa
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit four-state scan-shift function early check-floorplan-test synth signoff clean \
+.PHONY: all test test-steps model cases unit four-state scan-shift function early check-floorplan-test synth signoff clean \
   own-checks check-final slvt clock-tree scan-shift-final check-tests clock-check-test slvt-check-test
 
 all: place
@@ -112,7 +112,14 @@ clock-check-test:
 slvt-check-test: $(BUILD_DIR)/4_place.odb
 	bash tests/slvt_check/run.sh $(BUILD_DIR)/4_place.odb
 
-test: model cases unit four-state function place check-floorplan check-floorplan-test clock-check-test slvt-check-test early
+TEST_STEPS := model cases unit four-state function place check-floorplan check-floorplan-test \
+  clock-check-test slvt-check-test early
+
+test: $(TEST_STEPS)
+
+# the step list for .ci/run, which runs the same steps side by side
+test-steps:
+	@echo $(TEST_STEPS)
 
 clean:
 	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT)

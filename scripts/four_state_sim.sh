@@ -4,7 +4,7 @@ set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${RTL_DIR:-$repo/rtl}
-build=${BUILD_DIR:-/var/cache/ssa/fourstate}
+build=${BUILD_DIR:-$(cd "$(dirname "$0")/.." && pwd)/build/unit/fourstate}
 seconds=${FOUR_STATE_SECONDS:-300}
 bench=$repo/tests/four_state/ssa_x_tb.sv
 

@@ -13,7 +13,7 @@ done
 
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL_DIR:-$repo/rtl}
-build=${BUILD_DIR:-/var/cache/ssa/front}
+build=${BUILD_DIR:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit/front}
 bench_dir=$repo/tests/unit/front
 models=$repo/tb/models
 

@@ -3,7 +3,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=/var/cache/ssa/interleaver
+work=$(cd "$(dirname "$0")/../../.." && pwd)/build/unit/interleaver
 mkdir -p "$work"
 
 rtl="

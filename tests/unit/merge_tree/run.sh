@@ -3,7 +3,7 @@ set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL_DIR:-$repo/rtl}
-build=${BUILD_DIR:-/var/cache/ssa/tree}
+build=${BUILD_DIR:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit/tree}
 
 sources=(
   "$rtl/merge_tree.sv"

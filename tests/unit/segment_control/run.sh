@@ -4,7 +4,7 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/ssa/engine}/unit_segment_control
+build=${BUILD_DIR:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit/engine}/unit_segment_control
 icg_model=$(ls "$root"/tb/models/ICGx1_ASAP7_75t_R.*v 2>/dev/null | head -n 1)
 
 sources="$root/rtl/segment_control.sv $root/rtl/clock_gate.sv $icg_model"

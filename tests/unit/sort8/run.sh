@@ -4,7 +4,7 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/ssa/engine}/unit_sort8
+build=${BUILD_DIR:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit/engine}/unit_sort8
 icg_model=$(ls "$root"/tb/models/ICGx1_ASAP7_75t_R.*v 2>/dev/null | head -n 1)
 
 sources="$root/rtl/sort8.sv $root/rtl/clock_gate.sv $icg_model $here/tb_sort8.sv"
