@@ -235,7 +235,8 @@ end-of-run closes the group, and the next group follows without draining the tre
 
 Leaf ``j`` streams run ``g * W + j`` of group ``g``, of length ``min(L, max(0, n - (g * W + j) * L))``
 for a segment of ``n`` records. A pass has ``ceil(n / (L * W))`` groups, and none for an empty
-segment.
+segment. A leaf reads each of the ``ceil(m / 2)`` words of a run of ``m`` records once and never
+a word past the run's last record, also when its run in the last group is short or empty.
 
 A leaf holds two words (four records) and requests the next word of its run as soon as a slot is
 free. The request flop drives the bank's round-robin arbiter, whose grant and address go straight
@@ -473,9 +474,10 @@ reset's length covers the four ``clk_reg`` flops of its own chain.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from their ports,
 ``scan_en`` and ``test_mode`` are 1, every clock gate is open through its test enable, the reset
-synchronizers are bypassed and the SRAMs are disabled. Scan is full, with 16 chains. The
-``clk_reg`` flops have their own chain, no chain ends on a synchronizer's first stage, and no chain
-mixes clocks without a lockup latch.
+synchronizers are bypassed and the SRAMs are disabled. The chip enable of every SRAM is gated by
+``scan_en`` alone, so no SRAM reads or writes in a cycle with ``scan_en`` at 1, whatever the chains
+hold. Scan is full, with 16 chains. The ``clk_reg`` flops have their own chain, no chain ends on a
+synchronizer's first stage, and no chain mixes clocks without a lockup latch.
 
 Clock trees
 -----------

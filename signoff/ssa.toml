@@ -17,9 +17,11 @@ sdc = ["constraints/ssa_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/macros/sram_rules.sv", "tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/macros/sram_rules.sv", "tb/macros/fakeram7_256x32.sv"]
 
 # scan
 [[inserted]]

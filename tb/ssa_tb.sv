@@ -97,6 +97,9 @@ module ssa_tb;
     .scan_out   (scan_out)
   );
 
+  // the SRAM models judge their enables against scan_en
+  always @(scan_en) sram_rules::scan_en = scan_en;
+
   // options and random numbers
   string test_name = "workload";
   int seed = 1;
@@ -373,6 +376,7 @@ module ssa_tb;
   endfunction
 
   task automatic finish_run();
+    errors += sram_rules::violations;
     $display("run %s seed %0d: %0d words compared, %0d mismatches, %0d errors", test_name, seed,
              words_compared, mismatches, errors);
     if (errors == 0) $display("BENCH PASS");
@@ -1635,6 +1639,42 @@ module ssa_tb;
     $display("core resets in the first merge pass done");
   endtask
 
+  // scan shifts at a sixteenth, an eighth and three sixteenths of the case, each followed by both resets and a
+  // fresh run of the case. Ports and SRAM reads go unjudged from the shift until the ports reopen, because every
+  // flop then holds scan data.
+  localparam int SHIFT_STEPS = 3;
+  localparam int SHIFT_CYCLES = 256;
+
+  task automatic shift_step(input int step);
+    host_acquire();
+    wait_words((step + 1) * word_count / 16);
+    traffic_abort = 1'b1;
+    wait (!driver_busy);
+    @(negedge clk_core);
+    fig_valid = 1'b0;
+    monitor_on = 1'b0;
+    sram_rules::reads_checked = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk_core);
+      scan_in = 16'(random_word());
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    pulse_resets(1'b1, 1'b1);
+    wait (!probe_busy);
+    repeat (20) @(posedge clk_reg);
+    monitor_on = 1'b1;
+    sram_rules::reads_checked = 1'b1;
+    host_release();
+
+    reset_weights();
+    dut_shots = 0;
+    start_traffic();
+  endtask
+
   task automatic test_reset(input bit core, input bit register);
     if (core && !register) test_mode_reset();
     load_case("random");
@@ -1649,6 +1689,10 @@ module ssa_tb;
         core_reset_step(offset, register);
       end
       $display("FIGURE resets_with_output %0d", reset_outputs);
+      if (register) begin
+        for (int step = 0; step < SHIFT_STEPS; step++) shift_step(step);
+        $display("scan shifts done");
+      end
 
       // the last run of the case goes to its end
       reg_write(ADDRESS_COUNT_LIMIT, COUNT_LIMIT_RESET);
@@ -1693,6 +1737,7 @@ module ssa_tb;
     rst_reg_n = 1'b1;
     repeat (4) @(posedge clk_reg);
     monitor_on = 1'b1;
+    sram_rules::reads_checked = 1'b1;
 
     case (test_name)
       "workload": test_workload();

@@ -238,6 +238,25 @@ module merge_tree_tb;
     end
   end
 
+  // sort buffer reads: every word of the pass once, none past its last record
+  int word_reads [CAPACITY / 2];
+
+  always @(posedge clk) begin
+    int word;
+    if (!reset) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (read_ce[bank]) begin
+          word = 4 * int'(read_addr[8 * bank +: 8]) + bank;
+          if (word >= (pass_records + 1) / 2) begin
+            fail($sformatf("read of word %0d in a pass of %0d records", word, pass_records));
+          end else begin
+            word_reads[word]++;
+          end
+        end
+      end
+    end
+  end
+
   task automatic fill_buffer(input int target, input int count);
     logic [63:0] record;
     @(negedge clk);
@@ -276,6 +295,9 @@ module merge_tree_tb;
     started = 1'b0;
     stalls = 0;
     random_ready = ready_random;
+    for (int word = 0; word < CAPACITY / 2; word++) begin
+      word_reads[word] = 0;
+    end
     @(negedge clk);
     pass_start <= 1'b1;
     pass_run_log2 <= 4'(run_log2);
@@ -301,6 +323,12 @@ module merge_tree_tb;
     end
     if (group_count != expect_groups) begin
       fail($sformatf("pass (L=%0d, count=%0d): %0d groups closed, expected %0d", 1 << run_log2, count, group_count, expect_groups));
+    end
+    for (int word = 0; word < (count + 1) / 2; word++) begin
+      if (word_reads[word] != 1) begin
+        fail($sformatf("pass (L=%0d, count=%0d): word %0d read %0d times", 1 << run_log2, count, word, word_reads[word]));
+        break;
+      end
     end
     if (rate_check && stalls != 0) begin
       fail($sformatf("pass (L=%0d, count=%0d): %0d cycles without a root beat once started", 1 << run_log2, count, stalls));
