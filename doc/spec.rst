@@ -482,12 +482,24 @@ synchronizer's first stage, and no chain mixes clocks without a lockup latch.
 Clock trees
 -----------
 
-Each clock has one tree from its port on the south edge. The ``clk_core`` tree reaches every
-flop, every clock gate and the 13 SRAM clock pins, and the gated branches are balanced against
-the free ones. The SRAMs are kept off the register tree while it is built, because the tree
-builder would give them a macro tree of their own and delay every register to match it. Each
-SRAM is then clocked through a chain of buffers from the root, at most 40 um apart, lengthened
-beside its pin until its clock arrives with the registers' mean at SS.
+Each clock has one tree from its port on the south edge. Most flops of ``clk_core`` sit behind
+one of 417 clock gates, so the tree is built in two tiers. The lower tier is the gates
+themselves. Placement follows the data, so the flops behind one gate can lie far apart (the 11
+flops of a directory entry of the interleaver are spread by its read multiplexer over up to
+90 um). Each gate is therefore cloned once for every group of its flops that spans at most
+20 um and holds at most 16 flops, the clone is placed at the centre of its group, and it drives
+the group without a buffer. Each gate is sized to its load, counted as 0.6 fF a flop and 0.2 fF
+a micron of net span. Clones have the gate's inputs, so the function is unchanged.
+
+The upper tier is one buffered tree for each root, which reaches the gates' clock pins and the
+ungated flops. Its sinks are clustered at most 30 um apart, the root buffer is BUFx16f, the
+trunk BUFx12f and the leaves BUFx6f to BUFx12f. No buffer is put below a gate.
+
+The SRAMs are kept off the tree while it is built, because the tree builder would give them a
+macro tree of their own and delay every register to match it. Each SRAM is then clocked
+through a chain of buffers at most 40 um apart. The chain starts at the input net of the latest
+ungated tree buffer from which it still arrives ahead of the flops' mean at SS, and buffers
+beside the pin make up the rest.
 
 .. list-table:: Tree targets, over every flop, latch and SRAM clock pin of a clock
    :header-rows: 1

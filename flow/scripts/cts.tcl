@@ -9,7 +9,8 @@ source $script_dir/read_corners.tcl
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# Clock gates stay free in this stage, so that repair can size a gate to its load.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*}
 
 # The platform's clock wire estimate (51 ohm/mm) is for M2. The tree runs on M4 to M7,
 # so it is estimated on M5.
@@ -29,30 +30,191 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gate clones
+# Placement follows the data, so the flops behind one gate can lie far apart (the flops of
+# a directory entry spread by the read multiplexer over up to 90 um). Each gate's flops are
+# split by halves until a group spans at most 20 um and holds at most 16 flops. Each group
+# gets a clone of the gate at its centre, and the gate itself moves to its first group.
+set group_span [ord::microns_to_dbu 20.0]
+set group_size 16
+
+proc split_group {sinks span size} {
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ($width <= $span && $height <= $span && [llength $sinks] <= $size)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $span $size] \
+    [split_group [lrange $sorted $half end] $span $size]]
+}
+
+proc group_centre {sinks} {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  return [list [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]]
+}
+
+proc place_at {inst centre} {
+  set master [$inst getMaster]
+  lassign $centre x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set flops_only 1
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set flops_only 0
+    }
+    lappend sinks $iterm
+  }
+  if {!$flops_only || [llength $sinks] == 0} {
+    continue
+  }
+  set groups [split_group $sinks $group_span $group_size]
+  place_at $gate [group_centre [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    incr clones
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isOutputSignal] && [$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    set clone_net [odb::dbNet_create $block [$gated_net getName]_clone$index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    place_at $clone [group_centre $group]
+  }
+}
+puts "clock gates [llength $gates], clones $clones"
+
+# Each gate drives its flops without a tree below it, so it is sized to their pin and
+# wire load (about 0.6 fF a flop and 0.2 fF a micron of net span).
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match ICG* $master_name]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sinks [expr {[llength [$gated_net getITerms]] - 1}]
+  set span [ord::dbu_to_microns [[$gated_net getTermBBox] dx]]
+  set span [expr {$span + [ord::dbu_to_microns [[$gated_net getTermBBox] dy]]}]
+  set load [expr {0.6 * $sinks + 0.2 * $span}]
+  set size [expr {$load <= 4.0 ? "x1" : $load <= 8.0 ? "x2" : $load <= 12.0 ? "x3" : $load <= 16.0 ? "x4" : "x5"}]
+  regsub {x[0-9]+(p[0-9]+)?(DC)?_} $master_name ${size}_ sized_name
+  if {$sized_name ne $master_name} {
+    $inst swapMaster [[ord::get_db] findMaster $sized_name]
+  }
+}
+detailed_placement
+
 # clock trees
-# The tree nets take no non-default rule, since timing repair after the tree can stop on
-# them (ODB-0445).
+# Only the two root nets get a tree, so no buffer is put below a gate. The gates form a
+# tree of their own (the tree builder's macro tree), whose sinks are clustered here as
+# tightly as the register leaves. The trunk uses the largest buffer and the leaves pick
+# their size. The tree nets take no non-default rule, since timing repair after the tree
+# can stop on them (ODB-0445).
 clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L} \
+  -clk_nets {clk_core clk_reg} \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -tree_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -balance_levels \
+  -macro_clustering_size 10 \
+  -macro_clustering_max_diameter 30 \
   -repair_clock_nets \
   -dont_use_dummy_load \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# SRAM clock chains
-# Each SRAM gets a chain of buffers from the root, at most 40 um apart, and then buffers
-# beside its pin until its clock arrives with the registers' mean at the slow corner.
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set root_driver [$root_net getFirstOutput]
-if {$root_driver eq "NULL"} {
-  lassign [[lindex [$root_net getBTerms] 0] getFirstPinLocation] found root_x root_y
-} else {
-  lassign [[$root_driver getInst] getLocation] root_x root_y
+# The SRAM clocks are balanced against the legal tree, since legalizing the tree and the
+# clones moves the flops' mean by about 30 ps.
+detailed_placement
+
+# SRAM clocks
+# Each SRAM is clocked by a chain of buffers at most 40 um apart, which starts from the
+# input net of an ungated tree buffer. The tree buffer is the latest one from which the
+# chain, at about 35 ps a stage at the slow corner, still arrives ahead of the flops' mean.
+# Buffers beside the pin then make up the rest.
+# The target is the mean over the flops alone, since mean_clock_arrival also counts the
+# gates' clock pins, which lie a gate delay ahead.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc rise_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  return [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
 }
+
+set arrival_sum 0.0
+set flops 0
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set arrival_sum [expr {$arrival_sum + [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
+  incr flops
+}
+set target [expr {$arrival_sum / $flops}]
+puts [format "flop mean arrival at the slow corner %.1f ps over %d flops" $target $flops]
+
+set tree_buffers {}
+set front [list $root_net]
+while {[llength $front] > 0} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend tree_buffers [list $inst [rise_arrival [$inst getName]/A]]
+    lappend front [[$inst findITerm Y] getNet]
+  }
+}
+
 set step [ord::microns_to_dbu 40.0]
+set stage_delay 35.0
 set chain_index 0
 
 proc add_clock_buffer {block master input_net x y} {
@@ -68,34 +230,87 @@ proc add_clock_buffer {block master input_net x y} {
   return $output_net
 }
 
-estimate_parasitics -placement
-set target [mean_clock_arrival clk_core slow]
-puts [format "register mean arrival at the slow corner %.1f ps" $target]
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set chain_end [dict create]
+set chain_buffers [dict create]
+set correction [dict create]
 foreach clock_pin $sram_clock_pins {
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set distance [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
-  set stages [expr {max(1, int(ceil(double($distance) / $step)))}]
-  set net $root_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$root_x + ($pin_x - $root_x) * $stage / $stages}]
-    set y [expr {$root_y + ($pin_y - $root_y) * $stage / $stages}]
-    set net [add_clock_buffer $block $clock_buffer $net $x $y]
-  }
-  $clock_pin connect $net
-  dict set chain_end $clock_pin $net
+  dict set correction $clock_pin 0.0
 }
 
-# Each round measures every SRAM clock and adds buffers beside the pins that are still early,
-# about one for each 18 ps missing.
+# A chain that arrives late is taken down and built again from an earlier tree buffer, with
+# the measured error added to its prediction.
+set pending $sram_clock_pins
+for {set pass 0} {$pass < 4 && [llength $pending] > 0} {incr pass} {
+  foreach clock_pin $pending {
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set start ""
+    set start_arrival 0.0
+    foreach candidate $tree_buffers {
+      lassign $candidate inst arrival
+      lassign [$inst getLocation] x y
+      set stages [expr {max(1, int(ceil(double(abs($x - $pin_x) + abs($y - $pin_y)) / $step)))}]
+      set predicted [expr {$arrival + $stages * $stage_delay + [dict get $correction $clock_pin]}]
+      if {$predicted <= $target - 10.0 && ($start eq "" || $predicted > $start_arrival)} {
+        set start $inst
+        set start_arrival $predicted
+      }
+    }
+    if {$start eq ""} {
+      set start_net $root_net
+      set start_x $pin_x
+      set start_y $pin_y
+    } else {
+      set start_net [[$start findITerm A] getNet]
+      lassign [$start getLocation] start_x start_y
+    }
+    set stages [expr {max(1, int(ceil(double(abs($start_x - $pin_x) + abs($start_y - $pin_y)) / $step)))}]
+    set net $start_net
+    set buffers {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set x [expr {$start_x + ($pin_x - $start_x) * $stage / $stages}]
+      set y [expr {$start_y + ($pin_y - $start_y) * $stage / $stages}]
+      set net [add_clock_buffer $block $clock_buffer $net $x $y]
+      lappend buffers [$net getFirstOutput]
+    }
+    puts [format "pass %d %s/clk from the input of %s, %d stages, predicted %.1f ps" $pass \
+      [[$clock_pin getInst] getName] [expr {$start eq "" ? "the root" : [$start getName]}] $stages $start_arrival]
+    $clock_pin connect $net
+    dict set chain_end $clock_pin $net
+    dict set chain_buffers $clock_pin [list $buffers $start_arrival]
+  }
+
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set late {}
+  foreach clock_pin $pending {
+    set arrival [rise_arrival [[$clock_pin getInst] getName]/clk]
+    lassign [dict get $chain_buffers $clock_pin] buffers predicted
+    puts [format "pass %d %s/clk clock %.1f ps" $pass [[$clock_pin getInst] getName] $arrival]
+    if {$arrival <= $target + 10.0 || $pass == 3} {
+      continue
+    }
+    dict set correction $clock_pin [expr {[dict get $correction $clock_pin] + $arrival - $predicted}]
+    $clock_pin disconnect
+    foreach iterm [lreverse $buffers] {
+      set output_net [[[$iterm getInst] findITerm Y] getNet]
+      odb::dbInst_destroy [$iterm getInst]
+      odb::dbNet_destroy $output_net
+    }
+    lappend late $clock_pin
+  }
+  set pending $late
+}
+
+# Each round measures every SRAM clock and adds buffers beside the pins that are still
+# early, about one for each 18 ps missing.
 for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set early 0
   foreach clock_pin $sram_clock_pins {
     set pin_name [[$clock_pin getInst] getName]/clk
-    set vertex [lindex [[get_pins $pin_name] vertices] 0]
-    set arrival [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
+    set arrival [rise_arrival $pin_name]
     puts [format "round %d %s clock %.1f ps" $round $pin_name $arrival]
     if {$arrival >= $target - 8.0} {
       continue
