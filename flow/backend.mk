@@ -48,7 +48,7 @@ ROUTE_INPUTS := $(SCRIPTS)/route.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_cor
 EXTRACT_INPUTS := $(SCRIPTS)/extract.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_route.odb
 ECO_INPUTS := $(SCRIPTS)/eco.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef
-FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_route.odb
+FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_eco.odb
 
 $(STAMPS)/5_cts: $(CTS_INPUTS) FORCE
 	@test -n "$(SDC)" || { echo "no functional SDC under constraints (set SDC)"; exit 1; }

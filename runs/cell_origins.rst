@@ -185,3 +185,44 @@ Not checked: the ``splitN``, ``<gate>_cloneN`` and ``scan_out_buffer_N`` rules m
 instance of run R3. They follow the setup repair's split move, the tree stage's clock gate
 clones and the scan output buffers now in the flow scripts, and are untested until a database
 holds such cells.
+
+Run R4
+------
+
+Run R4 rebuilds placement, tree and routing with the gate clones of run C3 and the scan output
+port buffers in placement. The same script on its databases gives:
+
+.. list-table:: Cells by origin, runs R3 and R4 (routed, before the ECO)
+   :header-rows: 1
+
+   * - Origin
+     - R3
+     - R4
+   * - Logic from synthesis
+     - 38,118
+     - 38,118
+   * - Scan
+     - 11,751
+     - 11,751
+   * - Clock tree (buffers, SRAM chains, gate clones)
+     - 2,406 (2,237, 169, 0)
+     - 2,684 (450, 97, 2,137)
+   * - Hold buffers
+     - 7,916
+     - 6,070
+   * - Timing and electrical repair
+     - 4,826
+     - 5,405
+   * - Port buffers
+     - 237
+     - 253
+   * - Placed cells
+     - 65,254
+     - 64,281
+
+Clock buffers fall from 2,406 to 547, and the 2,137 gate clones take their place. Hold buffers
+fall by 23%. Repair grows by 554 ``load_slew`` buffers from ``repair_design`` in the tree
+stage. Of these, 255 drive gate enable or test-enable pins among their loads (ENA or SE), on
+nets that now reach a gate's clones across up to 90 um, and the rest drive other logic and
+buffers. The 16 new port
+buffers are the scan outputs'.

@@ -192,7 +192,7 @@ Run table
      - 10,056 um2 of cells, 57.6% with taps and macros
      - ``signoff_first_run.rst``
    * - SO2
-     - this commit, layout of R3
+     - e9a801f, layout of R3
      - SO1 repeated with the pending list
      - -21.7 ps
      - -30.7 ps
@@ -201,3 +201,53 @@ Run table
      - 0 router markers, DRC and LVS pass
      - 10,056 um2 of cells, 57.6% with taps and macros
      - ``signoff_first_run.rst``
+   * - P4
+     - 2182dd2
+     - floorplan with the outline pinned, placement with the scan output port buffers
+     - +86.2 ps, estimate
+     - 0
+     - not judged
+     - not routed
+     -
+     - 54,929 cells, 8,615.7 um2
+     - ``closure_928.rst``
+   * - C3
+     - 987cd2f
+     - clock tree from 2,137 gate clones, tree on the roots only
+     - +48.7 ps after repair, estimate
+     - 0
+     - met after 5,880 hold buffers in the database, estimate
+     - not routed
+     -
+     - 64,083 cells, taps and fill aside
+     - ``clock_tree_gate_clones.rst``
+   * - R4
+     - 987cd2f, tree of C3
+     - detailed route with no violation, fill
+     - +42.0 ps at global route, -6.2 ps extracted (2 endpoints)
+     - -6.8 ps extracted
+     - -2.7 ps FF, +9.2 ps SS, extracted
+     - 0
+     - 0 router markers after 5 iterations (56.0 min)
+     - 64,281 cells, taps and fill aside
+     - ``clock_tree_gate_clones.rst``
+   * - E2
+     - ECO stage of 987cd2f, layout of R4
+     - incremental ECO route with the nets at worker boundaries unrouted, stopped on DRT-1231
+     - repaired before routing
+     -
+     -
+     - 0
+     - not routed
+     -
+     - ``closure_928.rst``
+   * - SO3
+     - 987cd2f, layout of R4 without the ECO
+     - full signoff run in func and shift at SS, TT and FF
+     - -6.2 ps
+     - -6.8 ps
+     - -2.7 ps FF
+     - 0
+     - 0 router markers, LVS and grid pass
+     -
+     - ``closure_928.rst``

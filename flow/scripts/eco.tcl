@@ -24,11 +24,19 @@ proc report_state {label} {
 }
 report_state "extracted timing before the ECO"
 
-# masters before the ECO, to find what it changed
+# masters and connections before the ECO, to find what it changed
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 # clock gates
@@ -72,8 +80,12 @@ foreach port [get_ports {scan_out[*]}] {
 }
 
 # timing
+# The scan enable and test mode nets are held constant in both modes, so repair skips them
+# unless they are released. Their loads grew with the gate clones.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_use {HB*_ASAP7_75t_*}
@@ -81,7 +93,8 @@ repair_timing -hold -hold_margin 5
 set_dont_use {HB*_ASAP7_75t_*}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Only new and changed cells move in legalization, and their nets are routed again.
+# Only new and changed cells move in legalization. Their nets, and nets whose pins changed
+# (removed buffers, swapped pins, port buffers), are routed again.
 set changed_nets [dict create]
 set locked {}
 foreach inst [$block getInsts] {
@@ -101,50 +114,36 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -start_incremental
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set changed_nets $name $net
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed_nets] nets rerouted"
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed_nets] nets changed"
 
-# The router can find no access point on a pin beside a moved cell (DRT-1231), on a net the
-# ECO did not touch. The nets of that pin's cell are then unrouted too and the router runs again.
-proc route_eco {build_dir} {
-  detailed_route \
-    -output_drc $build_dir/reports/6_eco_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
-}
-for {set attempt 1} {[catch {route_eco $build_dir} message]} {incr attempt} {
-  if {$attempt > 3 || ![info exists ::env(ECO_LOG)]} {
-    error $message
-  }
-  set log [open $::env(ECO_LOG)]
-  set pins [dict create]
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-    dict set pins $pin 1
-  }
-  close $log
-  foreach pin [dict keys $pins] {
-    set inst [$block findInst [file dirname $pin]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        puts "eco: unrouting [$net getName] beside $pin"
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+# routing
+# An incremental route of the changed nets stopped on DRT-1231 at pins that the route stage
+# had reached, in three rounds on two layouts (runs E1 and E2). Every signal net is therefore
+# routed again from new global routes, as in the route stage.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route \
+  -congestion_iterations 30 \
+  -congestion_report_file $build_dir/reports/6_eco_congestion.rpt \
+  -verbose
+detailed_route \
+  -output_drc $build_dir/reports/6_eco_drc.rpt \
+  -verbose 1
 
 filler_placement [concat {*}[lmap flavor {R L SL} {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
 check_placement -verbose

@@ -1,7 +1,7 @@
 set script_dir [file dirname [info script]]
 source $script_dir/settings.tcl
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 set block [ord::get_db_block]
 
 write_db $build_dir/6_final.odb

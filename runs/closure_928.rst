@@ -1,0 +1,107 @@
+Closure of the 928 MHz revision (runs P4, C3, R4, E2 and SO3)
+=============================================================
+
+Run SO2 on the layout of run R3 ended SIGNOFF OPEN on slack, clocks and electrical, and the
+project's clock tree check failed. This record lists each finding against that layout, its
+cause, the fix and the run that measured it. Timing is at SS on extracted parasitics unless
+marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Cause
+     - Fix
+     - Result and run
+   * - Outline not pinned
+     - ``settings.tcl`` gave no ``core_outline``, so the floorplan still followed the netlist.
+     - ``core_outline`` 172.368 x 276.480 um; the floorplan check fails off it, and its test
+       rejects a die one site wider.
+     - die 176.688 x 280.800 um, check passes (P4)
+   * - Clock tree skew 206 ps, insertion 569 ps, TT clock-pin slew 126 ps
+     - gates on a coarse macro tree, an H-tree below every gate, ICGx1 gates driving spread
+       flops (``clock_tree_gate_clones.rst``)
+     - gate clones by location, gates sized to load, a tree on the roots only
+     - skew 90.5, 74.4 and 65.1 ps at SS, TT and FF, latest insertion 446.1 ps (R4)
+   * - Estimate and extraction disagree by 49 ps
+     - scatter on long many-load nets, not a layer RC bias (``estimate_vs_extraction.rst``)
+     - layer RC kept; closure on extracted parasitics in the ECO stage
+     - R4: +42.0 ps at global route, -6.2 ps extracted, 2 endpoints
+   * - ECO does not route (DRT-1231)
+     - not found (see below)
+     - every signal net is routed again from new global routes
+     - run E3 below
+   * - Scan outputs without port buffers
+     - ``buffer_ports`` skips outputs under case analysis
+     - 16 ``scan_out_buffer`` cells inserted in placement
+     - present from P4 on
+   * - Setup at SS, ``walk_key`` to ``fetch_first``
+     - see the estimate record: the worst path lost 56 ps to load and wire on a many-load net
+     - the rebuilt tree and its repair, then the ECO's sizing on extracted parasitics
+     - R4 before the ECO: -6.2 ps on 2 endpoints, TNS -6.8 ps
+   * - Margin at 1041.7 ps
+     - (engineering figure)
+     - ``scripts/report_margin.tcl``
+     - R3: -57.6 ps, TNS -268.2 ps, 22 endpoints; R4 before the ECO: -42.1 ps, TNS -151.8 ps,
+       6 endpoints
+   * - Cells grew by 31%
+     - counted by origin (``cell_origins.rst``)
+     - tree rebuilt
+     - R4 routed: 64,281 placed cells against 65,254, hold buffers 6,070 against 7,916
+   * - Mutants 20 and 91 survive
+     - neither changes a port
+     - bench SRAM models that check the specification's SRAM and leaf rules
+     - 30 of 30 caught, control 20 of 20 (sign-off ``mutants``, own run)
+   * - No end-to-end ``make signoff`` from a clean checkout
+     - see the open items
+     - not done
+     - open
+   * - CI takes 31 to 35 minutes
+     - the placement chain (synthesis, floorplan, grid, placement on 4 threads) is 22 minutes
+     - steps run side by side
+     - 26 minutes on a loaded machine, 11 of 11 steps
+
+ECO routing (runs E2 and E3)
+----------------------------
+
+Runs E1 stopped twice on DRT-1231 at ``u_interleaver.entry[58].first[1]/SE`` on the layout of
+R3. Two causes were tried on copies of that layout and in run E2 on the layout of R4: guides
+that the detailed router saved in the routed database (the ECO now makes new global routes),
+and kept wires that meet a pin in one square of the router's first worker grid while the pin's
+access points lie in the next (E2 unrouted the 10,863 nets with such a pin). E2 repaired 11
+slew violations, 3 setup endpoints (threshold swaps) and 10 hold endpoints, and then stopped in
+the second iteration of detailed routing, 100 minutes in::
+
+   [ERROR DRT-1231] Pin u_reg_file.g_weight\[24\].weight\[3\]$_DFF_P_/SI does not have access point
+
+So the incremental route failed in three rounds on two layouts, at pins that the route stage
+had reached, and its cause is not found. The ECO stage now destroys every signal wire after its
+repairs and routes the whole block again from new global routes with the route stage's
+settings, which is what the route stage itself does from the tree's database.
+
+Run SO3 showed a second fault that the ECO must repair. The test-enable pins (SE) of the 417
+gates and their 2,137 clones hang on the chain of ``load_slew`` buffers that placement's repair
+built for the test-enable net when it had 417 loads (one BUFx16f of it now drives 191 pins), and
+case analysis holds that net constant in both modes, so neither the tree stage nor the ECO
+repaired it. Signoff saw 1,650 pins over the 320 ps slew limit at SS,
+the worst 2.11 ns at ``u_interleaver.entry[61].u_gate.gate_clone1/SE``. The ECO stage now
+releases the case analysis for its electrical repair, which then finds 37 slew violations
+instead of 11 and inserts 58 buffers.
+
+Sign-off run SO3
+----------------
+
+SO3 is the full signoff run on the layout of R4 before the ECO, in ``func`` and ``shift`` at
+SS, TT and FF. It passes, among others, ``equiv`` with the gate clones (6 of 6), ``lvs``,
+``grid``, ``placement``, ``crossings``, ``coverage``, ``macros`` and ``ir``. It fails
+``electrical`` on the test-enable slew above and leaves ``slack`` open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.006231 ns, u_interleaver.walk_key[5]$_DFF_P_/QN to
+        u_interleaver.fetch_first[3]$_DFF_P_/D; 2 of 27711 endpoints miss
+   fail hold/func/FF: -0.002742 ns, u_interleaver.dir_nonempty[252]$_SDFFE_PP0P_/QN to
+        u_interleaver.entry[156].first[4]$_DFF_P_/SI; 1 of 27672 endpoints miss
+
+The rows of ``signoff/pending`` for capacitance and the scan output port buffers no longer
+match a failure (the buffers are placed from P4 on) and are removed.

@@ -16,13 +16,17 @@ block enters.
 
 ## Status
 
-The block is routed to GDS at 928 MHz with no router violation (run R3), and the full `signoff
-run` has been made on that layout in both modes at SS, TT and FF (runs SO1 and SO2). Run SO2 ends
-in **SIGNOFF OPEN**: 25 checks pass, and the three that fail are open on the items listed in
-`signoff/pending` with their figures, so **the design is not signed off**. The misses are small
-setup and hold misses at the slow and fast corners, 20 signal pins over the slew limit, scan
-outputs without a port buffer, and slow clock edges in the interleaver's directory. The ECO stage
-that should remove the first three has not yet routed clean (run E1).
+**The design is not signed off.** Run R4 rebuilds placement, clock tree and routing with a new
+clock tree (gate clones placed at their flops, gates sized to load, a tree on the two roots
+only) and routes with no violation. On its extracted layout the project's clock tree check
+passes at every corner (`clk_core` skew 90.5, 74.4 and 65.1 ps at SS, TT and FF, latest
+insertion 446.1 ps), and setup at SS is -6.2 ps on 2 endpoints. The full signoff run on that
+layout before any ECO (run SO3) fails on `electrical`: the test-enable nets of the 2,554 clock
+gates and clones reach 2.1 ns of slew, because repair skips nets that case analysis holds
+constant. It also leaves setup (-6.2 ps, 2 endpoints) and hold at FF (-2.7 ps, 1 scan input)
+open. The ECO stage now releases the case analysis for its electrical repair and routes every
+signal net again from new global routes, since three incremental rounds stopped on DRT-1231.
+Its run on the layout of R4 (run E3) is described in [the closure record](runs/closure_928.rst).
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
@@ -35,17 +39,17 @@ need a reason from a report, a review or a failing test.
 | Longest output pause between segments | at most 3,000 cycles | 2,536 | bench `slow`, run F3 |
 | Testbench on RTL | every run passes | 10 of 10 runs pass | run SO1 |
 | Line and branch coverage | 90% | 99.6% lines, 99.3% branches | run F3, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | run F3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | own `signoff run --only mutants` after the SRAM rule models |
 | Control outputs after reset, four-state | never unknown | pass | `make four-state` |
 | Scan chains | 16, `clk_reg` on its own | 16 chains of 88 to 777 flops shift through | `make scan-shift-final`, run R3 |
-| Cell count | about 50,000 | 49,851 logic cells synthesized, 65,254 after the tree, repair and routing (taps and fill aside) | runs SO1, R3 |
+| Cell count | about 50,000 | 49,851 logic cells synthesized, 64,281 after the tree, repair and routing (taps and fill aside) | runs SO3, R4 |
 | Starting utilization, aspect | 52%, 1:1.6 | 52.0%, 1.604 | run R3 |
 | M7 reservation | at least a third of the tracks, no block shape | 900 of 2,693 tracks in six bands, no wire in them | run R3 |
-| Setup slack at SS, extracted | not negative | -21.7 ps, 3 of 25,574 endpoints, TNS -30.7 ps | run SO1 |
-| Hold slack at FF and SS, extracted | not negative | -4.5 ps at FF (10 endpoints), +5.2 ps at SS | run SO1 |
-| Routing | no violation | 0 router markers, LVS and grid pass | runs R3, SO1 |
-| Clock-pin slew at TT | at most 60 ps | 126.2 ps, 68 of 11,741 pins over | run SO1 |
-| Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 206.1 ps at SS, 135.6 ps at TT over registers alone; latest insertion 568.8 ps at SS | run R3, `make clock-tree` |
+| Setup slack at SS, extracted | not negative | -6.2 ps, 2 of 27,711 endpoints, TNS -6.8 ps | run SO3 (layout of R4, before the ECO) |
+| Hold slack at FF and SS, extracted | not negative | -2.7 ps at FF (1 scan input), met at SS | run SO3 |
+| Routing | no violation | 0 router markers after 5 iterations, LVS and grid pass | runs R4, SO3 |
+| Clock-pin slew at TT | at most 60 ps | 69.3 ps at the worst flop (own report on R4); the ECO sizes gates to 60 ps at SS | run R4 |
+| Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 90.5, 74.4 and 65.1 ps at SS, TT and FF; latest insertion 446.1 ps at SS | run R4, `scripts/clock_tree_report.tcl` |
 | SLVT share | at most 25% | 6.4% of cells | run R3 |
 | Static IR drop | at most 2% per rail | 0.38% (2.65 mV), an estimate with the SRAM power the specification assigns | run SO1 |
 | Power at 928 MHz | (reported) | 81.1 mW on the workload, 71.2 mW of it in the SRAMs | run SO1 |
@@ -86,9 +90,10 @@ pytest runs the model's tests.
     make signoff     # everything above, the full signoff run and every own check
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
-changes. `make test` took 31 minutes on 15 cores beside other runs, and `make signoff` from a clean
-checkout about four hours, most of it in detailed routing (55 minutes on 8 threads) and the
-signoff run.
+changes. `make test` took 26 minutes in CI on 15 cores beside other runs (`.ci/run` runs its steps side
+by side; the placement chain bounds it), The stages of `make signoff` took about five hours in runs P4 to
+E3, most of it in detailed routing (56 minutes on 8 threads in the route stage and about as long
+in the ECO stage) and the signoff run.
 
 The project's own checks, run by `make signoff`, cover what the signoff command does not
 measure: the four-state simulation, utilization, aspect and the M7 reservation with the routed
@@ -99,24 +104,24 @@ failing on a bad input (`make check-tests`).
 
 ## Open items
 
-- Run SO1's misses, each in `signoff/pending`: setup at SS (-21.7 ps, 3 endpoints in the
-  interleaver), hold at FF (-4.5 ps, 10 scan inputs), 20 signal pins over the 320 ps slew limit
-  and one over its capacitance limit, the 16 scan outputs driven by their gating AND without a
-  port buffer, and clock-pin slew at TT up to 126 ps against 60 ps.
-- The ECO stage (`make eco`) repairs setup, hold, slew and capacitance on the extracted layout
-  and buffers the scan outputs, but its rounds stopped in detailed routing on DRT-1231, a flop's
-  scan-enable pin with no access point, whose row neighbours are unchanged from run R3 (run E1).
-  The cause is not found. The final stage takes the routed database without the ECO until a
-  round routes clean.
-- The interleaver's 256 directory entries each have a clock gate, and the tree builder leaves
-  the flops of one entry spread over up to 60 um behind one leaf buffer, so their clock edges
-  reach 126 ps at TT. The same tree misses the project's skew target (206 ps at SS against
-  108 ps) and, at its latest sink, the insertion target (569 ps against 540 ps).
-- The SRAM clock chains were balanced on the flow's M5 wire estimate, and on the extracted
-  layout the SRAMs are clocked about 95 ps ahead of the registers' mean at SS.
-- Two mutants survive. Mutant 20 (the table SRAM not disabled while `scan_en` is 1) changes no
-  port, because every table entry is rewritten by a last pass before it is read after a shift.
-  Mutant 91 (a leaf fetching past its last run) reads words that are never presented, and
-  cycle-by-cycle port traces with it on were identical to the design's.
+- The design is not signed off. Run SO3 (layout of R4 before the ECO) fails on the slew of the
+  clock gates' test-enable nets and leaves setup at SS (-6.2 ps) and hold at FF (-2.7 ps) open;
+  the rows of `signoff/pending` give the figures. The ECO run on that layout that should
+  remove them is recorded in [the closure record](runs/closure_928.rst) with its state.
+- No single `make signoff` has run end to end from a clean checkout. Every stage of R4 ran
+  through make, except the ECO stage, which ran from a copy of its script in a scratch folder
+  while the script was being changed, and the final stream of SO3, which was made from the
+  routed database without the ECO.
+- The clock tree stage measures the flops' mean before the SRAM chains load the tree, so on the
+  extracted layout the SRAMs arrive about 38 ps ahead of the mean at SS (still inside the skew
+  target). Its electrical repair leaves the test-enable nets unbuffered, which the ECO stage
+  repairs.
+- 5,393 of the tree stage's hold buffers sit on scan inputs, because the chains were stitched
+  by location before the tree and neighbours in a chain can hang on different gates.
+- The route stage's repair margin (36 ps) was not raised. The estimate record finds no bias in
+  the layer RC but a tail of up to 78 ps on long many-load nets, and closure rests on the ECO's
+  repair on extracted parasitics.
 - signoff searches no crossing in `shift` mode, so the entry for the reset pins in that mode is
   listed with its reason and not verified.
+- The 960 MHz revision has not started: its configuration and ECO round scripts are in
+  progress and not part of this state.
