@@ -105,3 +105,16 @@ SS, TT and FF. It passes, among others, ``equiv`` with the gate clones (6 of 6),
 
 The rows of ``signoff/pending`` for capacitance and the scan output port buffers no longer
 match a failure (the buffers are placed from P4 on) and are removed.
+
+Run E3
+------
+
+E3 is the ECO stage of this commit on the layout of R4, run from a copy of the stage script in
+a scratch folder (the same script with absolute paths to ``settings.tcl`` and
+``read_corners.tcl``), then installed as ``build/ssa/6_eco.odb`` with its stamp written by make.
+On the extracted layout of R4 it repaired 37 slew violations with 58 buffers (the test-enable
+nets among them), 3 setup endpoints by threshold swaps and 10 hold endpoints with 10 buffers,
+and added 68 cells in all. Global routing had no overflow, and detailed routing of the whole
+block reached 0 violations in 7 iterations and 63.0 minutes on 8 threads, with a peak of
+17.3 GB, beside other runs. The ECO's own closing estimate, on the new global routes, reads
++43.2 ps setup at SS and -5.0 ps hold at FF; the extracted figures are those of run SO4.

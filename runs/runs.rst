@@ -251,3 +251,13 @@ Run table
      - 0 router markers, LVS and grid pass
      -
      - ``closure_928.rst``
+   * - E3
+     - ECO stage of this commit, layout of R4
+     - ECO repairs on extracted parasitics, whole block routed again, fill
+     - +43.2 ps on the new global routes
+     - 0, same estimate
+     - -5.0 ps FF on the new global routes
+     - 0
+     - 0 router markers after 7 iterations (63.0 min)
+     - 68 cells added
+     - ``closure_928.rst``

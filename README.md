@@ -10,9 +10,9 @@ register port.
 
 <img src="runs/routed.png" width="260" alt="routed layout of ssa">
 
-The picture is the routed database of run R3: the north and south macro rows, the logic band
-between them, and the six M7 bands reserved for the top level (shaded), which no wire of the
-block enters.
+The picture is the routed database of run E3 (the ECO on the layout of R4): the north and south
+macro rows, the logic band between them, and the six M7 bands reserved for the top level
+(shaded), which no wire of the block enters.
 
 ## Status
 
@@ -26,7 +26,10 @@ gates and clones reach 2.1 ns of slew, because repair skips nets that case analy
 constant. It also leaves setup (-6.2 ps, 2 endpoints) and hold at FF (-2.7 ps, 1 scan input)
 open. The ECO stage now releases the case analysis for its electrical repair and routes every
 signal net again from new global routes, since three incremental rounds stopped on DRT-1231.
-Its run on the layout of R4 (run E3) is described in [the closure record](runs/closure_928.rst).
+Its run on the layout of R4 (run E3) repairs them and routes with no violation in 63 minutes.
+The full signoff run on the layout of E3 (run SO4) had not finished when this state was
+written, so no sign-off verdict stands for it. Details are in
+[the closure record](runs/closure_928.rst).
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
@@ -106,8 +109,8 @@ failing on a bad input (`make check-tests`).
 
 - The design is not signed off. Run SO3 (layout of R4 before the ECO) fails on the slew of the
   clock gates' test-enable nets and leaves setup at SS (-6.2 ps) and hold at FF (-2.7 ps) open;
-  the rows of `signoff/pending` give the figures. The ECO run on that layout that should
-  remove them is recorded in [the closure record](runs/closure_928.rst) with its state.
+  the rows of `signoff/pending` give the figures. The ECO run E3 on that layout routes clean,
+  and its signoff run SO4 has no verdict in this state.
 - No single `make signoff` has run end to end from a clean checkout. Every stage of R4 ran
   through make, except the ECO stage, which ran from a copy of its script in a scratch folder
   while the script was being changed, and the final stream of SO3, which was made from the
