@@ -118,3 +118,76 @@ and added 68 cells in all. Global routing had no overflow, and detailed routing 
 block reached 0 violations in 7 iterations and 63.0 minutes on 8 threads, with a peak of
 17.3 GB, beside other runs. The ECO's own closing estimate, on the new global routes, reads
 +43.2 ps setup at SS and -5.0 ps hold at FF; the extracted figures are those of run SO4.
+
+Sign-off run SO4
+----------------
+
+SO4 is the full signoff run on the layout of E3, with an empty pending list, started with
+``--record``. Up to this state it had passed ``lock``, ``size``, ``structure``, ``design``,
+``crossings``, ``equiv``, ``parasitics``, ``corners`` and ``coverage``, and failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical  7 of 13 items passed
+         fail slew/func/SS: 406 pins over; worst
+              u_interleaver.entry[81].u_gate.gate_clone4/SE 0.457 ns (at most 0.32)
+   FAIL  slack       40 of 42 items passed
+         fail hold/func/FF: -0.008788 ns, u_interleaver.dir_nonempty[75]$_SDFFE_PP0P_/QN to
+              u_interleaver.dir_nonempty[68]$_SDFFE_PP0P_/SI; 3 of 27672 endpoints miss
+
+Setup at SS passes. On SO4's SS parasitics ``scripts/report_margin.tcl`` gives:
+
+.. list-table:: Setup at SS, ``func``, extracted
+   :header-rows: 1
+
+   * - Layout
+     - Period
+     - WNS
+     - TNS
+     - Failing endpoints
+   * - R3
+     - 1,077.6 ps
+     - -21.7 ps
+     - -30.7 ps
+     - 3
+   * - R3
+     - 1,041.7 ps
+     - -57.6 ps
+     - -268.2 ps
+     - 22
+   * - R4
+     - 1,077.6 ps
+     - -6.2 ps
+     - -6.8 ps
+     - 2
+   * - R4
+     - 1,041.7 ps
+     - -42.1 ps
+     - -151.8 ps
+     - 6
+   * - E3
+     - 1,077.6 ps
+     - +2.6 ps
+     - 0
+     - 0
+   * - E3
+     - 1,041.7 ps
+     - -33.3 ps
+     - -81.4 ps
+     - 4
+
+The project's own checks on the layout of E3 pass as far as they ran: four-state simulation,
+floorplan, scan and M7 check on the routed layout, SLVT share (6.5%), and the clock tree check
+at every corner (``clk_core`` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF, latest insertion
+443.8 ps at SS; ``clk_reg`` skew at most 27.8 ps).
+
+The two misses and what each needs:
+
+* The test-enable slew. The ECO's ``repair_design`` with the case analysis released inserted
+  58 buffers on the extracted layout, but the nets it made had no parasitics when it judged
+  them, and 406 pins stay over. The fix belongs in the tree stage, which should release the
+  case analysis for its own electrical repair once the clones are connected, so that the
+  nets are buffered before routing.
+* The FF hold on 3 scan inputs. The ECO's hold repair (10 buffers) ran before the whole block
+  was routed again, and the new routes moved these paths by a few ps. A hold margin at FF
+  in the ECO above the 5 ps used, or a second repair on the ECO's own extraction, is needed.

@@ -252,7 +252,7 @@ Run table
      -
      - ``closure_928.rst``
    * - E3
-     - ECO stage of this commit, layout of R4
+     - ECO stage of e34b342, layout of R4
      - ECO repairs on extracted parasitics, whole block routed again, fill
      - +43.2 ps on the new global routes
      - 0, same estimate
@@ -260,4 +260,14 @@ Run table
      - 0
      - 0 router markers after 7 iterations (63.0 min)
      - 68 cells added
+     - ``closure_928.rst``
+   * - SO4
+     - ee90284, layout of E3
+     - full signoff run in func and shift at SS, TT and FF, not finished in this state
+     - +2.6 ps (-33.3 ps at 1,041.7 ps)
+     - 0
+     - -8.8 ps FF, 3 scan inputs
+     - 0
+     - 0 router markers
+     - 64,349 cells, taps and fill aside
      - ``closure_928.rst``

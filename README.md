@@ -18,18 +18,15 @@ macro rows, the logic band between them, and the six M7 bands reserved for the t
 
 **The design is not signed off.** Run R4 rebuilds placement, clock tree and routing with a new
 clock tree (gate clones placed at their flops, gates sized to load, a tree on the two roots
-only) and routes with no violation. On its extracted layout the project's clock tree check
-passes at every corner (`clk_core` skew 90.5, 74.4 and 65.1 ps at SS, TT and FF, latest
-insertion 446.1 ps), and setup at SS is -6.2 ps on 2 endpoints. The full signoff run on that
-layout before any ECO (run SO3) fails on `electrical`: the test-enable nets of the 2,554 clock
-gates and clones reach 2.1 ns of slew, because repair skips nets that case analysis holds
-constant. It also leaves setup (-6.2 ps, 2 endpoints) and hold at FF (-2.7 ps, 1 scan input)
-open. The ECO stage now releases the case analysis for its electrical repair and routes every
-signal net again from new global routes, since three incremental rounds stopped on DRT-1231.
-Its run on the layout of R4 (run E3) repairs them and routes with no violation in 63 minutes.
-The full signoff run on the layout of E3 (run SO4) had not finished when this state was
-written, so no sign-off verdict stands for it. Details are in
-[the closure record](runs/closure_928.rst).
+only), and the ECO stage (run E3) repairs it on extracted parasitics and routes the whole block
+again with no violation. The full signoff run on the layout of E3 (run SO4) passes setup at SS
+(+2.6 ps), capacitance, equivalence with the gate clones and the project's clock tree check
+(`clk_core` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF, latest insertion 443.8 ps). It fails
+on two items, both in `signoff/pending` with their figures: 406 pins over the 320 ps slew limit
+on the test-enable nets of the clock gate clones (worst 457 ps, down from 2.11 ns in run SO3),
+and hold at FF on 3 scan inputs (-8.8 ps). SO4 was still running its remaining checks when this
+state was written, so its verdict is recorded in [the closure record](runs/closure_928.rst)
+only as far as it had gone.
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
@@ -42,18 +39,18 @@ need a reason from a report, a review or a failing test.
 | Longest output pause between segments | at most 3,000 cycles | 2,536 | bench `slow`, run F3 |
 | Testbench on RTL | every run passes | 10 of 10 runs pass | run SO1 |
 | Line and branch coverage | 90% | 99.6% lines, 99.3% branches | run F3, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | own `signoff run --only mutants` after the SRAM rule models |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only mutants`, and CI at e34b342 |
 | Control outputs after reset, four-state | never unknown | pass | `make four-state` |
 | Scan chains | 16, `clk_reg` on its own | 16 chains of 88 to 777 flops shift through | `make scan-shift-final`, run R3 |
-| Cell count | about 50,000 | 49,851 logic cells synthesized, 64,281 after the tree, repair and routing (taps and fill aside) | runs SO3, R4 |
+| Cell count | about 50,000 | 49,851 logic cells synthesized, 64,349 after the tree, repair, routing and the ECO (taps and fill aside) | runs R4, E3 |
 | Starting utilization, aspect | 52%, 1:1.6 | 52.0%, 1.604 | run R3 |
 | M7 reservation | at least a third of the tracks, no block shape | 900 of 2,693 tracks in six bands, no wire in them | run R3 |
-| Setup slack at SS, extracted | not negative | -6.2 ps, 2 of 27,711 endpoints, TNS -6.8 ps | run SO3 (layout of R4, before the ECO) |
-| Hold slack at FF and SS, extracted | not negative | -2.7 ps at FF (1 scan input), met at SS | run SO3 |
-| Routing | no violation | 0 router markers after 5 iterations, LVS and grid pass | runs R4, SO3 |
-| Clock-pin slew at TT | at most 60 ps | 69.3 ps at the worst flop (own report on R4); the ECO sizes gates to 60 ps at SS | run R4 |
-| Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 90.5, 74.4 and 65.1 ps at SS, TT and FF; latest insertion 446.1 ps at SS | run R4, `scripts/clock_tree_report.tcl` |
-| SLVT share | at most 25% | 6.4% of cells | run R3 |
+| Setup slack at SS, extracted | not negative | +2.6 ps (-33.3 ps at 1,041.7 ps, 4 endpoints, TNS -81.4 ps) | run SO4 parasitics, `scripts/report_margin.tcl` |
+| Hold slack at FF and SS, extracted | not negative | -8.8 ps at FF on 3 scan inputs (TNS -15.2 ps), met at SS | run SO4 |
+| Routing | no violation | 0 router markers after 7 iterations of the ECO stage | run E3 |
+| Clock-pin slew at TT | at most 60 ps | 69.3 ps on 3 pins before the ECO (run SO3); the ECO sizes gates to 60 ps at SS | runs SO3, E3 |
+| Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF; latest insertion 443.8 ps at SS | `make clock-tree` on the layout of E3 |
+| SLVT share | at most 25% | 6.5% of cells | `make slvt` on the layout of E3 |
 | Static IR drop | at most 2% per rail | 0.38% (2.65 mV), an estimate with the SRAM power the specification assigns | run SO1 |
 | Power at 928 MHz | (reported) | 81.1 mW on the workload, 71.2 mW of it in the SRAMs | run SO1 |
 
@@ -107,18 +104,19 @@ failing on a bad input (`make check-tests`).
 
 ## Open items
 
-- The design is not signed off. Run SO3 (layout of R4 before the ECO) fails on the slew of the
-  clock gates' test-enable nets and leaves setup at SS (-6.2 ps) and hold at FF (-2.7 ps) open;
-  the rows of `signoff/pending` give the figures. The ECO run E3 on that layout routes clean,
-  and its signoff run SO4 has no verdict in this state.
+- The design is not signed off. On the layout of E3 (run SO4) 406 pins on the test-enable
+  nets of the gate clones exceed the 320 ps slew limit (worst 457 ps), and 3 scan inputs miss
+  hold at FF by up to 8.8 ps. The ECO's electrical repair ran once on these nets and its hold
+  repair ran before the whole block was routed again. Neither has had three attempts.
 - No single `make signoff` has run end to end from a clean checkout. Every stage of R4 ran
-  through make, except the ECO stage, which ran from a copy of its script in a scratch folder
-  while the script was being changed, and the final stream of SO3, which was made from the
-  routed database without the ECO.
+  through make. The ECO stage (run E3) ran from a copy of its script with absolute paths in a
+  scratch folder and was installed with its stamp, and SO3's stream was made from the routed
+  database without the ECO by the previous final script. `runs/signoff.csv` was not recorded
+  from a finished run.
 - The clock tree stage measures the flops' mean before the SRAM chains load the tree, so on the
   extracted layout the SRAMs arrive about 38 ps ahead of the mean at SS (still inside the skew
   target). Its electrical repair leaves the test-enable nets unbuffered, which the ECO stage
-  repairs.
+  only partly repairs.
 - 5,393 of the tree stage's hold buffers sit on scan inputs, because the chains were stitched
   by location before the tree and neighbours in a chain can hang on different gates.
 - The route stage's repair margin (36 ps) was not raised. The estimate record finds no bias in
