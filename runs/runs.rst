@@ -262,7 +262,7 @@ Run table
      - 68 cells added
      - ``closure_928.rst``
    * - SO4
-     - ee90284, layout of E3
+     - e34b342 with an empty pending list, layout of E3
      - full signoff run in func and shift at SS, TT and FF, not finished in this state
      - +2.6 ps (-33.3 ps at 1,041.7 ps)
      - 0
