@@ -177,8 +177,9 @@ Setup at SS passes. On SO4's SS parasitics ``scripts/report_margin.tcl`` gives:
      - 4
 
 The project's own checks on the layout of E3 pass as far as they ran: four-state simulation,
-floorplan, scan and M7 check on the routed layout, SLVT share (6.5%), and the clock tree check
-at every corner (``clk_core`` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF, latest insertion
+floorplan, scan and M7 check on the routed layout, SLVT share (6.5%), scan shift through all 16
+chains (88 to 777 flops) on the final netlist, the view check, and the clock tree check at
+every corner (``clk_core`` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF, latest insertion
 443.8 ps at SS; ``clk_reg`` skew at most 27.8 ps).
 
 The two misses and what each needs:

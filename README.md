@@ -41,7 +41,7 @@ need a reason from a report, a review or a failing test.
 | Line and branch coverage | 90% | 99.6% lines, 99.3% branches | run F3, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only mutants`, and CI at e34b342 |
 | Control outputs after reset, four-state | never unknown | pass | `make four-state` |
-| Scan chains | 16, `clk_reg` on its own | 16 chains of 88 to 777 flops shift through | `make scan-shift-final`, run R3 |
+| Scan chains | 16, `clk_reg` on its own | 16 chains of 88 to 777 flops shift through | `make scan-shift-final` on the layout of E3 |
 | Cell count | about 50,000 | 49,851 logic cells synthesized, 64,349 after the tree, repair, routing and the ECO (taps and fill aside) | runs R4, E3 |
 | Starting utilization, aspect | 52%, 1:1.6 | 52.0%, 1.604 | run R3 |
 | M7 reservation | at least a third of the tracks, no block shape | 900 of 2,693 tracks in six bands, no wire in them | run R3 |
