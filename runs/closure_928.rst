@@ -176,7 +176,7 @@ Setup at SS passes. On SO4's SS parasitics ``scripts/report_margin.tcl`` gives:
      - -81.4 ps
      - 4
 
-The project's own checks on the layout of E3 pass as far as they ran: four-state simulation,
+Every one of the project's own checks passes on the layout of E3 (``make own-checks``, which also runs each check's failing-input test): four-state simulation,
 floorplan, scan and M7 check on the routed layout, SLVT share (6.5%), scan shift through all 16
 chains (88 to 777 flops) on the final netlist, the view check, and the clock tree check at
 every corner (``clk_core`` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF, latest insertion
