@@ -124,7 +124,9 @@ Sign-off run SO4
 
 SO4 is the full signoff run on the layout of E3, with an empty pending list, started with
 ``--record``. Up to this state it had passed ``lock``, ``size``, ``structure``, ``design``,
-``crossings``, ``equiv``, ``parasitics``, ``corners`` and ``coverage``, and failed two checks:
+``crossings``, ``equiv``, ``parasitics``, ``corners``, ``coverage``, ``power``, ``macros``,
+``exceptions``, ``constrained``, ``clocks`` (16 of 16, so the clock-pin slew at TT is within
+60 ps), ``sdc``, ``ir`` and ``routing``, and failed two checks:
 
 .. code-block:: text
 

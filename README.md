@@ -20,7 +20,8 @@ macro rows, the logic band between them, and the six M7 bands reserved for the t
 clock tree (gate clones placed at their flops, gates sized to load, a tree on the two roots
 only), and the ECO stage (run E3) repairs it on extracted parasitics and routes the whole block
 again with no violation. The full signoff run on the layout of E3 (run SO4) passes setup at SS
-(+2.6 ps), capacitance, equivalence with the gate clones and the project's clock tree check
+(+2.6 ps), capacitance, `clocks` (clock-pin slew within 60 ps at TT), power, IR drop,
+equivalence with the gate clones and the project's clock tree check
 (`clk_core` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF, latest insertion 443.8 ps). It fails
 on two items, both in `signoff/pending` with their figures: 406 pins over the 320 ps slew limit
 on the test-enable nets of the clock gate clones (worst 457 ps, down from 2.11 ns in run SO3),
@@ -48,7 +49,7 @@ need a reason from a report, a review or a failing test.
 | Setup slack at SS, extracted | not negative | +2.6 ps (-33.3 ps at 1,041.7 ps, 4 endpoints, TNS -81.4 ps) | run SO4 parasitics, `scripts/report_margin.tcl` |
 | Hold slack at FF and SS, extracted | not negative | -8.8 ps at FF on 3 scan inputs (TNS -15.2 ps), met at SS | run SO4 |
 | Routing | no violation | 0 router markers after 7 iterations of the ECO stage | run E3 |
-| Clock-pin slew at TT | at most 60 ps | 69.3 ps on 3 pins before the ECO (run SO3); the ECO sizes gates to 60 ps at SS | runs SO3, E3 |
+| Clock-pin slew at TT | at most 60 ps | within 60 ps on every clock pin (signoff `clocks` 16 of 16), from 69.3 ps on 3 pins before the ECO | runs SO4, SO3 |
 | Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF; latest insertion 443.8 ps at SS | `make clock-tree` on the layout of E3 |
 | SLVT share | at most 25% | 6.5% of cells | `make slvt` on the layout of E3 |
 | Static IR drop | at most 2% per rail | 0.38% (2.65 mV), an estimate with the SRAM power the specification assigns | run SO1 |
