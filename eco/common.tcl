@@ -1,0 +1,198 @@
+set flow_scripts flow/scripts
+source $flow_scripts/settings.tcl
+
+# Scan inputs get input delays so that hold repair covers them.
+set ::env(SCAN_PORT_DELAYS) 1
+read_db $::env(ECO_DB_IN)
+set block [ord::get_db_block]
+source $flow_scripts/read_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+read_spef -corner slow $::env(ECO_SPEF_IN)
+read_spef -corner fast $::env(ECO_SPEF_IN)
+remove_fillers
+
+set eco_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+proc report_state {label} {
+  puts "$label:"
+  puts [format "setup wns %.1f tns %.1f failing %d" \
+    [expr {min([sta::worst_slack_cmd max], 0.0) * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e12}] [sta::endpoint_violation_count max]]
+  puts [format "hold wns %.1f tns %.1f failing %d" \
+    [expr {min([sta::worst_slack_cmd min], 0.0) * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd min] * 1e12}] [sta::endpoint_violation_count min]]
+  report_checks -path_delay max -scenes slow -format slack_only
+  report_checks -path_delay min -scenes slow -format slack_only
+  report_checks -path_delay min -scenes fast -format slack_only
+}
+
+# masters and connections before the round
+proc record_design {} {
+  global block
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return [dict create masters $masters connections [net_connections]]
+}
+
+proc net_connections {} {
+  global block
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set connections [$net getName] [lsort $terms]
+  }
+  return $connections
+}
+
+# A flavor swap keeps the footprint and the pins of the cell, since the flavors differ only
+# in their implant layers, so its cell stays in place with its wires.
+proc same_footprint {old new} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base
+  return [expr {$old_base eq $new_base}]
+}
+
+# Only new and resized cells move in legalization. Their nets and every net whose pins
+# changed (a removed buffer joins two nets) are routed again.
+proc route_changes {before stage} {
+  global block build_dir signal_layers
+  set masters [dict get $before masters]
+  set connections [dict get $before connections]
+  set changed_nets [dict create]
+  set locked {}
+  set swapped 0
+  set placed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [same_footprint [dict get $masters $name] $master]} {
+      if {[dict get $masters $name] ne $master} {
+        incr swapped
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+    incr placed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name terms} [net_connections] {
+    if {![dict exists $connections $name] || [dict get $connections $name] ne $terms} {
+      dict set changed_nets $name [$block findNet $name]
+    }
+  }
+  puts "$stage: $swapped flavor swaps kept in place, $placed cells placed, [dict size $changed_nets] nets routed again"
+
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  if {[dict size $changed_nets] == 0} {
+    puts "$stage: no net to route"
+    place_fill
+    return
+  }
+
+  # Every net gets new guides, as in the route stage, in place of the ones the detailed
+  # router saved from its wires, and unchanged nets keep their wires. The global router
+  # routes only nets without wires, so the wires are detached while it runs.
+  set wires {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      lappend wires $net $wire
+    }
+  }
+  set_global_routing_layer_adjustment $signal_layers 0.25
+  global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $build_dir/reports/${stage}_congestion.rpt \
+    -verbose
+  foreach {net wire} $wires {
+    $wire attach $net
+  }
+
+  # The router can still stop on a pin without access point (DRT-1231), on a net that the
+  # round did not touch, where the wires in place block the pin. Every signal net then loses
+  # its wires and is routed again along the new guides, as in the route stage.
+  if {[catch {detailed_route_locked $stage} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "$stage: a pin without access point, every signal net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route_locked $stage
+  }
+
+  place_fill
+}
+
+# fill every row, then tie the new cells to the supplies
+# Each threshold flavor has its own implant layer, so every flavor's fillers are offered.
+proc place_fill {} {
+  filler_placement [concat {*}[lmap flavor {R L SL} {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
+  check_placement -verbose
+  global_connect
+}
+
+# With ECO_ROUTE_LOCK set, the router waits for that lock file, so that detailed routing
+# of other runs on the machine does not overlap. flock holds the lock on the open file,
+# which stays open here until the router ends.
+proc detailed_route_locked {stage} {
+  global build_dir
+  set lock ""
+  if {[info exists ::env(ECO_ROUTE_LOCK)] && $::env(ECO_ROUTE_LOCK) ne ""} {
+    set lock [open $::env(ECO_ROUTE_LOCK) {RDWR CREAT}]
+    exec flock -x 0 <@ $lock
+  }
+  set failed [catch {
+    detailed_route \
+      -output_drc $build_dir/reports/${stage}_drc.rpt \
+      -verbose 1
+  } message]
+  if {$lock ne ""} {
+    close $lock
+  }
+  if {$failed} {
+    error $message
+  }
+}

@@ -125,5 +125,11 @@ failing on a bad input (`make check-tests`).
   repair on extracted parasitics.
 - signoff searches no crossing in `shift` mode, so the entry for the reset pins in that mode is
   listed with its reason and not verified.
-- The 960 MHz revision has not started: its configuration and ECO round scripts are in
-  progress and not part of this state.
+- The 960 MHz revision is not built. Its configuration (`signoff/ssa_960.toml`, which
+  validates), the ECO rounds in `eco/`, their make rules in `flow/eco960.mk` (not yet included
+  by the Makefile), the changed-instance count (`scripts/count_changes.py`) and the check of
+  macros and supply shapes (`scripts/check_eco_layout.py`) are committed with the tests in
+  `tests/eco_count/`, which show both checks failing on bad input. Round 1 was run on a copy of
+  the layout of R3 only (setup at 1,041.7 ps from -57.6 to -4.8 ps with 38 cells changed, 0.06%,
+  hold at FF -20.3 ps after the router's fallback to a full reroute). No round has run on the
+  layout of E3, and `signoff run signoff/ssa_960.toml` has not been run.
