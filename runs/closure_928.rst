@@ -126,7 +126,8 @@ SO4 is the full signoff run on the layout of E3, with an empty pending list, sta
 ``--record``. Up to this state it had passed ``lock``, ``size``, ``structure``, ``design``,
 ``crossings``, ``equiv``, ``parasitics``, ``corners``, ``coverage``, ``power``, ``macros``,
 ``exceptions``, ``constrained``, ``clocks`` (16 of 16, so the clock-pin slew at TT is within
-60 ps), ``sdc``, ``ir`` and ``routing``, and failed two checks:
+60 ps), ``sdc``, ``ir``, ``routing``, ``gatesim`` (20 of 20), ``rtl`` and ``mutants``, and
+failed two checks:
 
 .. code-block:: text
 
