@@ -123,7 +123,8 @@ Sign-off run SO4
 ----------------
 
 SO4 is the full signoff run on the layout of E3, with an empty pending list, started with
-``--record``. Up to this state it had passed ``lock``, ``size``, ``structure``, ``design``,
+``--record``. It ended SIGNOFF FAIL with 26 checks passed (``drc`` and ``lvs`` among them) and
+``runs/signoff.csv`` written from it. It passed ``lock``, ``size``, ``structure``, ``design``,
 ``crossings``, ``equiv``, ``parasitics``, ``corners``, ``coverage``, ``power``, ``macros``,
 ``exceptions``, ``constrained``, ``clocks`` (16 of 16, so the clock-pin slew at TT is within
 60 ps), ``sdc``, ``ir``, ``routing``, ``gatesim`` (20 of 20), ``rtl`` and ``mutants``, and

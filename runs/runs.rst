@@ -263,7 +263,7 @@ Run table
      - ``closure_928.rst``
    * - SO4
      - e34b342 with an empty pending list, layout of E3
-     - full signoff run in func and shift at SS, TT and FF, not finished in this state
+     - full signoff run in func and shift at SS, TT and FF, SIGNOFF FAIL, 26 passed
      - +2.6 ps (-33.3 ps at 1,041.7 ps)
      - 0
      - -8.8 ps FF, 3 scan inputs

@@ -25,9 +25,9 @@ equivalence with the gate clones and the project's clock tree check
 (`clk_core` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF, latest insertion 443.8 ps). It fails
 on two items, both in `signoff/pending` with their figures: 406 pins over the 320 ps slew limit
 on the test-enable nets of the clock gate clones (worst 457 ps, down from 2.11 ns in run SO3),
-and hold at FF on 3 scan inputs (-8.8 ps). SO4 was still running its remaining checks when this
-state was written, so its verdict is recorded in [the closure record](runs/closure_928.rst)
-only as far as it had gone.
+and hold at FF on 3 scan inputs (-8.8 ps). SO4 ran with an empty pending list and ended SIGNOFF FAIL
+with 26 checks passed, DRC and LVS among them. It is recorded in `runs/signoff.csv` and
+[the closure record](runs/closure_928.rst).
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
@@ -112,8 +112,7 @@ failing on a bad input (`make check-tests`).
 - No single `make signoff` has run end to end from a clean checkout. Every stage of R4 ran
   through make. The ECO stage (run E3) ran from a copy of its script with absolute paths in a
   scratch folder and was installed with its stamp, and SO3's stream was made from the routed
-  database without the ECO by the previous final script. `runs/signoff.csv` was not recorded
-  from a finished run.
+  database without the ECO by the previous final script.
 - The clock tree stage measures the flops' mean before the SRAM chains load the tree, so on the
   extracted layout the SRAMs arrive about 38 ps ahead of the mean at SS (still inside the skew
   target). Its electrical repair leaves the test-enable nets unbuffered, which the ECO stage
