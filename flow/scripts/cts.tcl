@@ -347,7 +347,13 @@ report_tns
 report_checks -path_delay min -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 
+# The scan enable and test mode nets are held constant in both modes, and repair skips a
+# net under case analysis. The gate clones joined their loads after the placement stage's
+# repair, so they are released for the electrical repair here (run SO4 found 406 test-enable
+# pins over the slew limit, left to an ECO that has no wire estimate for its new nets).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 36 -repair_tns 100
 detailed_placement
 

@@ -88,8 +88,11 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
+# The whole block is routed again after this repair, clock nets included. On the layout
+# of run E3, scan-input hold at FF moved by at least 13.8 ps from the repair's figure to
+# sign-off's (a margin of 5 ps ended at -8.8 ps), so the margin is 15 ps.
 unset_dont_use {HB*_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 set_dont_use {HB*_ASAP7_75t_*}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -28,7 +28,11 @@ report_tns
 report_checks -path_delay min -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# The test-enable nets are held constant in both modes, so they are released for the
+# electrical repair, as in the clock tree stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 36
 global_route -start_incremental
 detailed_placement
