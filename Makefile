@@ -4,6 +4,7 @@ SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
 .PHONY: all test test-steps model cases unit four-state scan-shift function early check-floorplan-test synth signoff clean \
+  signoff-base signoff-960 revision-960 own-checks-960 pin-table \
   own-checks check-final slvt clock-tree scan-shift-final check-tests clock-check-test slvt-check-test
 
 all: place
@@ -30,6 +31,7 @@ SDC := constraints/ssa_func.sdc
 include flow/stages.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/eco960.mk
 
 # functional checks
 model:
@@ -60,13 +62,39 @@ early: $(BUILD_DIR)/4_place.odb
 check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	DB=$(BUILD_DIR)/4_place.odb NETLIST=$(NETLIST) bash tests/floorplan_check/run.sh
 
-# sign-off of the routed block
-# The signoff command runs every check of signoff/ssa.toml. The project's own checks cover
-# the targets that it does not measure. Both always run, and either failing fails the target.
-signoff: final views
+# sign-off of both revisions
+# The signoff command runs every check of each configuration. The project's own checks cover
+# the targets that it does not measure. Every part always runs, the state of each revision is
+# printed at the end, and any failure fails the target.
+signoff: final views revision-960
+	@base=pass; late=pass; \
+	signoff run signoff/ssa.toml --out $(SIGNOFF_OUT)/ssa -j 8 || base=fail; \
+	$(MAKE) --no-print-directory own-checks || base=fail; \
+	signoff run signoff/ssa_960.toml --out $(SIGNOFF_OUT)/ssa_960 -j 8 || late=fail; \
+	$(MAKE) --no-print-directory own-checks-960 || late=fail; \
+	echo "928 MHz revision (build/ssa): signoff and own checks $$base"; \
+	echo "960 MHz revision (build/ssa960): signoff and own checks $$late"; \
+	[ $$base = pass ] && [ $$late = pass ]
+
+# the 960 MHz revision: ECO rounds on the routed 928 MHz database, final stage and views
+REVISION_960_ENV := CLK_CORE_PERIOD=$(ECO960_PERIOD)
+
+# The rounds start once the 928 MHz revision is complete, which their rules do not rebuild.
+$(ECO960_STAMPS)/eco_0_spef: | $(BUILD_DIR)/6_final.gds
+
+revision-960: $(ECO960_DIR)/6_final.gds
+	$(REVISION_960_ENV) $(MAKE) --no-print-directory -f flow/views.mk BUILD_DIR=$(ECO960_DIR) views
+
+signoff-base: final views
 	@status=0; \
 	signoff run signoff/ssa.toml --out $(SIGNOFF_OUT)/ssa -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-960: revision-960
+	@status=0; \
+	signoff run signoff/ssa_960.toml --out $(SIGNOFF_OUT)/ssa_960 -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks-960 || status=1; \
 	exit $$status
 
 own-checks:
@@ -78,7 +106,25 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-FINAL_DB := $(BUILD_DIR)/6_final.odb
+# The same layout checks run on the 960 MHz database at its own clock, with the change
+# count and the check of macros and supply shapes against the frozen database.
+own-checks-960:
+	@failed=""; \
+	for check in check-final slvt clock-tree scan-shift-final; do \
+	  echo "== $$check (960 MHz)"; \
+	  $(REVISION_960_ENV) $(MAKE) --no-print-directory $$check CHECK_DIR=$(ECO960_DIR) || failed="$$failed $$check"; \
+	done; \
+	echo "== check-views (960 MHz)"; \
+	$(REVISION_960_ENV) $(MAKE) --no-print-directory -f flow/views.mk BUILD_DIR=$(ECO960_DIR) check-views \
+	  || failed="$$failed check-views"; \
+	echo "== eco960-checks"; \
+	$(MAKE) --no-print-directory eco960-checks || failed="$$failed eco960-checks"; \
+	if [ -n "$$failed" ]; then echo "own checks of the 960 MHz revision failed:$$failed"; exit 1; fi; \
+	echo "own checks of the 960 MHz revision passed"
+
+# CHECK_DIR names the revision whose layout the checks read.
+CHECK_DIR ?= $(BUILD_DIR)
+FINAL_DB := $(CHECK_DIR)/6_final.odb
 
 # utilization, aspect, keep-outs, pins, the M7 reservation with the routed wires, and chains
 check-final: $(FINAL_DB)
@@ -90,18 +136,22 @@ slvt: $(FINAL_DB)
 
 # skew and insertion delay of each clock at each corner, on the extracted layout
 CLOCK_CORNERS := slow typical fast
-clock-tree: $(FINAL_DB) $(VIEWS_DIR)/ssa.spef
-	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+clock-tree: $(FINAL_DB) $(CHECK_DIR)/views/ssa.spef
+	@mkdir -p $(CHECK_DIR)/reports $(CHECK_DIR)/logs
 	@for corner in $(CLOCK_CORNERS); do \
-	  ODB=$(FINAL_DB) CORNER=$$corner SDC=$(SDC) SPEF=$(VIEWS_DIR)/ssa.spef \
-	    REPORT=$(BUILD_DIR)/reports/clock_$$corner.txt \
+	  ODB=$(FINAL_DB) CORNER=$$corner SDC=$(SDC) SPEF=$(CHECK_DIR)/views/ssa.spef \
+	    REPORT=$(CHECK_DIR)/reports/clock_$$corner.txt \
 	    openroad -threads 4 -no_splash -exit scripts/clock_tree_report.tcl \
-	    > $(BUILD_DIR)/logs/clock_$$corner.log 2>&1 & \
+	    > $(CHECK_DIR)/logs/clock_$$corner.log 2>&1 & \
 	done; wait
-	$(PYTHON) scripts/check_clock_tree.py $(foreach corner,$(CLOCK_CORNERS),$(BUILD_DIR)/reports/clock_$(corner).txt)
+	$(PYTHON) scripts/check_clock_tree.py $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/reports/clock_$(corner).txt)
 
 scan-shift-final: $(FINAL_DB)
 	bash scripts/scan_shift_sim.sh $(FINAL_DB) --stitch-log $(BUILD_DIR)/logs/4_place.log
+
+# the pin list of the integration notes, generated from the routed database
+pin-table: $(FINAL_DB)
+	openroad -python -exit scripts/pin_table.py --db $(FINAL_DB) --out doc/pins.rst
 
 # each own check seen to fail on a bad input
 check-tests: clock-check-test slvt-check-test check-floorplan-test scan-shift check-views-test
@@ -122,6 +172,6 @@ test-steps:
 	@echo $(TEST_STEPS)
 
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO960_DIR) $(SIGNOFF_OUT)
 
 FORCE:

@@ -119,7 +119,7 @@ $(ECO960_STAMPS)/6_final: flow/scripts/final.tcl flow/scripts/settings.tcl $(ECO
 	$(call eco960_stamp)
 
 $(ECO960_DIR)/6_final.gds: $(ECO960_STAMPS)/6_final
-	ln -sfn eco_3.odb $(ECO960_DIR)/6_route.odb
+	ln -sfn eco_3.odb $(ECO960_DIR)/6_eco.odb
 	$(call eco960_run,6_final,flow/scripts/final.tcl)
 
 $(ECO960_DIR)/6_final.odb $(ECO960_DIR)/6_final.def $(ECO960_DIR)/6_final.v: $(ECO960_DIR)/6_final.gds
