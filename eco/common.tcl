@@ -147,23 +147,117 @@ proc route_changes {before stage} {
     $wire attach $net
   }
 
-  # The router can still stop on a pin without access point (DRT-1231), on a net that the
-  # round did not touch, where the wires in place block the pin. Every signal net then loses
-  # its wires and is routed again along the new guides, as in the route stage.
-  if {[catch {detailed_route_locked $stage} message]} {
+  # The router cuts its wires on gcell lines, where its work regions meet. A kept wire that
+  # ends on a pin at such a line puts the pin into the regions on both sides, and as the
+  # router's first pass covers every region, it stops (DRT-1231) in the one that holds none
+  # of the pin's access points. Such nets are routed again as well.
+  set names {}
+  foreach net [nets_meeting_pins_on_gcell_lines] {
+    odb::dbWire_destroy [$net getWire]
+    lappend names [$net getName]
+  }
+  puts "$stage: [llength $names] more nets meet a pin on a gcell line and are routed again"
+
+  # If the router still stops on a pin without access point, the nets of that cell lose
+  # their wires and it runs again. After two such retries, or with no pin named, every
+  # signal net is routed again along the new guides, as in the route stage.
+  set retries 0
+  while {[catch {detailed_route_locked $stage} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
-    puts "$stage: a pin without access point, every signal net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set inst NULL
+    if {[regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin]} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL" || $retries == 2} {
+      puts "$stage: $message, every signal net is routed again"
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route_locked $stage
+      break
+    }
+    incr retries
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        lappend names [$net getName]
       }
     }
-    detailed_route_locked $stage
+    puts "$stage: no access point on $inst_name/$pin, retry $retries with the wires of $names removed"
   }
 
   place_fill
+}
+
+# signal nets with a wire that ends on one of their pins at a gcell line
+proc nets_meeting_pins_on_gcell_lines {} {
+  global block
+  set grid [$block getGCellGrid]
+  set lines_x [dict create]
+  set lines_y [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+
+  set nets {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # wire ends and vias on a line
+    set points {}
+    set on_line 0
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+        set layer [$decoder getLayer]
+        set on_line 0
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        set on_line [expr {[dict exists $lines_x $x] || [dict exists $lines_y $y]}]
+        if {$on_line} {
+          lappend points $x $y $layer
+        }
+      } elseif {$on_line && $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        lappend points $x $y [$via getBottomLayer] $x $y [$via getTopLayer]
+      } elseif {$on_line && $opcode == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+        lappend points $x $y [$via getBottomLayer] $x $y [$via getTopLayer]
+      }
+    }
+
+    # pin shapes within half a wire width, as the router looks for them
+    set found 0
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        lassign $shape pin_layer rect
+        set margin [expr {[$pin_layer getWidth] / 2}]
+        foreach {x y layer} $points {
+          if {$layer eq $pin_layer
+              && $x >= [$rect xMin] - $margin && $x <= [$rect xMax] + $margin
+              && $y >= [$rect yMin] - $margin && $y <= [$rect yMax] + $margin} {
+            set found 1
+          }
+        }
+      }
+    }
+    if {$found} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # fill every row, then tie the new cells to the supplies
@@ -183,16 +277,25 @@ proc detailed_route_locked {stage} {
   if {[info exists ::env(ECO_ROUTE_LOCK)] && $::env(ECO_ROUTE_LOCK) ne ""} {
     set lock [open $::env(ECO_ROUTE_LOCK) {RDWR CREAT}]
     exec flock -x 0 <@ $lock
+
+    # The router takes about 17 GB, so it also waits for 24 GB of free memory.
+    while {[exec awk {/^MemAvailable:/ {print $2}} /proc/meminfo] < 24 * 1024 * 1024} {
+      after 60000
+    }
   }
+
+  # The error itself reads only DRT-1231, so the router's output is kept to name the pin.
+  set output ""
   set failed [catch {
-    detailed_route \
+    tee -variable output [list detailed_route \
       -output_drc $build_dir/reports/${stage}_drc.rpt \
-      -verbose 1
+      -verbose 1]
   } message]
   if {$lock ne ""} {
     close $lock
   }
   if {$failed} {
+    regexp {\[ERROR DRT-1231\][^\n]*} $output message
     error $message
   }
 }

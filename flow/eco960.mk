@@ -18,7 +18,7 @@ ECO960_LOGS := $(ECO960_DIR)/logs
 ECO960_REPORTS := $(ECO960_DIR)/reports
 
 # Repair and routing results depend on the thread count, so it is fixed.
-ECO960_OPENROAD := openroad -threads 4 -no_splash -exit
+ECO960_OPENROAD := openroad -threads 8 -no_splash -exit
 ECO960_ENV := BUILD_DIR=$(ECO960_DIR) SDC=$(ECO960_SDC) CLK_CORE_PERIOD=$(ECO960_PERIOD) \
   ECO_ROUTE_LOCK=$(ECO960_ROUTE_LOCK)
 ECO960_ROUND_INPUTS := eco/common.tcl flow/scripts/settings.tcl flow/scripts/read_corners.tcl $(ECO960_SDC)
