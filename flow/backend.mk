@@ -46,7 +46,7 @@ CTS_INPUTS := $(SCRIPTS)/cts.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners
 ROUTE_INPUTS := $(SCRIPTS)/route.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/5_cts.odb
 EXTRACT_INPUTS := $(SCRIPTS)/extract.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_route.odb
-ECO_INPUTS := $(SCRIPTS)/eco.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
+ECO_INPUTS := $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef
 FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_eco.odb
 

@@ -21,7 +21,7 @@ ECO960_REPORTS := $(ECO960_DIR)/reports
 ECO960_OPENROAD := openroad -threads 8 -no_splash -exit
 ECO960_ENV := BUILD_DIR=$(ECO960_DIR) SDC=$(ECO960_SDC) CLK_CORE_PERIOD=$(ECO960_PERIOD) \
   ECO_ROUTE_LOCK=$(ECO960_ROUTE_LOCK)
-ECO960_ROUND_INPUTS := eco/common.tcl flow/scripts/settings.tcl flow/scripts/read_corners.tcl $(ECO960_SDC)
+ECO960_ROUND_INPUTS := eco/common.tcl flow/scripts/eco_procs.tcl flow/scripts/settings.tcl flow/scripts/read_corners.tcl $(ECO960_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: eco960 eco960-timing eco960-count eco960-layout eco960-slvt eco960-checks eco960-check-tests \

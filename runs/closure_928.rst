@@ -79,6 +79,24 @@ had reached, and its cause is not found. The ECO stage now destroys every signal
 repairs and routes the whole block again from new global routes with the route stage's
 settings, which is what the route stage itself does from the tree's database.
 
+The cause was found later on copies of the layout of E3 (round 1 of the 960 MHz change). The
+detailed router cuts its wires on gcell lines (570 dbu here), where its work regions meet, and
+the routed database keeps those cuts. In an incremental run the router's first pass visits
+every region and takes in each pin that a kept wire end touches. A wire that ends exactly on a
+gcell line, on a pin whose bar crosses that line, puts the pin into the regions on both sides,
+and the region that holds none of the pin's access points stops with DRT-1231. The failing pins
+are therefore on nets that the round never touched, and the fault belongs to the base layout.
+``u_interleaver.entry[58].first[1]/SE`` has its M2 bar from x = 163.561 to 164.579 um, its
+wire on R3 ends at x = 163.590 um (gcell line 287, a region edge of iteration 0, where the run
+stopped) and its access point is at x = 164.565 um. The second pin of E1,
+``entry[110].first[0]/D``, ends on line 282, an edge of iteration 2, where that run stopped.
+A scan of the wire ends finds 82 such nets on R3 and 87 on E3, among them every pin that
+stopped a run. The ECO rounds in ``eco/`` now remove the wires of those nets before the
+router starts, and on a DRT-1231 that still comes they free the named cell's nets and run the
+router again, twice at most, before routing the whole block. On E3, round 1 with this change
+passed three router iterations (1,146, 76 and 33 violations) with no DRT-1231, and was then
+killed for lack of memory beside two other routes. The base ECO stage still routes the whole block.
+
 Run SO3 showed a second fault that the ECO must repair. The test-enable pins (SE) of the 417
 gates and their 2,137 clones hang on the chain of ``load_slew`` buffers that placement's repair
 built for the test-enable net when it had 417 loads (one BUFx16f of it now drives 191 pins), and

@@ -13,6 +13,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef -corner slow $build_dir/6_route.spef
 read_spef -corner fast $build_dir/6_route.spef
+source $script_dir/eco_procs.tcl
 
 proc report_state {label} {
   puts "$label:"
@@ -26,18 +27,7 @@ report_state "extracted timing before the ECO"
 
 # masters and connections before the ECO, to find what it changed
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
+set before [record_design]
 
 # clock gates
 # A gate that drives its registers without a buffer is sized up until the slew at its
@@ -79,78 +69,31 @@ foreach port [get_ports {scan_out[*]}] {
     -buffer_name scan_out_buffer_$chain
 }
 
-# timing
+# electrical
 # The scan enable and test mode nets are held constant in both modes, so repair skips them
-# unless they are released. Their loads grew with the gate clones.
+# unless they are released.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 unset_case_analysis [get_ports {scan_en test_mode}]
+repair_long_nets [concat [test_enable_nets] [slow_nets 300.0]] 50
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# timing
+# The resizer crashes on a cell swap in a routed database unless the global router is in
+# incremental mode.
+global_route -start_incremental
 repair_timing -setup -setup_margin 10
+
+# Only changed nets are routed again, so the extracted wires of every other net stay. A full
+# reroute (run E4) also moved the clock wires, and scan-input hold at FF moved by more than
+# 16 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
-# The whole block is routed again after this repair, clock nets included. On the layout
-# of run E3, scan-input hold at FF moved by at least 13.8 ps from the repair's figure to
-# sign-off's (a margin of 5 ps ended at -8.8 ps), so the margin is 15 ps.
 unset_dont_use {HB*_ASAP7_75t_*}
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 8
 set_dont_use {HB*_ASAP7_75t_*}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Only new and changed cells move in legalization. Their nets, and nets whose pins changed
-# (removed buffers, swapped pins, port buffers), are routed again.
-set changed_nets [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $master} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-    dict set changed_nets $name $net
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed_nets] nets changed"
-
-# routing
-# An incremental route of the changed nets stopped on DRT-1231 at pins that the route stage
-# had reached, in three rounds on two layouts (runs E1 and E2). Every signal net is therefore
-# routed again from new global routes, as in the route stage.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route \
-  -congestion_iterations 30 \
-  -congestion_report_file $build_dir/reports/6_eco_congestion.rpt \
-  -verbose
-detailed_route \
-  -output_drc $build_dir/reports/6_eco_drc.rpt \
-  -verbose 1
-
-filler_placement [concat {*}[lmap flavor {R L SL} {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
-check_placement -verbose
-global_connect
+route_changes $before 6_eco
 write_db $build_dir/6_eco.odb
 
 estimate_parasitics -global_routing
