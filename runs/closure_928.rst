@@ -214,3 +214,67 @@ The two misses and what each needs:
 * The FF hold on 3 scan inputs. The ECO's hold repair (10 buffers) ran before the whole block
   was routed again, and the new routes moved these paths by a few ps. A hold margin at FF
   in the ECO above the 5 ps used, or a second repair on the ECO's own extraction, is needed.
+
+Second attempt (runs C4, R5 and E4)
+-----------------------------------
+
+The tree stage and the route stage now release the case analysis on ``scan_en`` and
+``test_mode`` for their electrical repair, and the ECO stage repairs hold with a margin of
+15 ps in place of 5. All three stages ran through make from commit 2f759e9, from the placement
+of P4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Electrical repair
+     - Hold buffers
+     - Setup after the stage
+   * - C4 (tree)
+     - 205 slew and 3 capacitance violations, 613 buffers; 1 pin left at 320.6 ps
+     - 4,687
+     - +48.7 ps on the placement estimate
+   * - R5 (route)
+     - 12 slew violations, 21 buffers
+     - 178
+     - +36.9 ps at global route, -17.4 ps extracted (1 endpoint)
+   * - E4 (ECO, whole block routed again)
+     - 28 slew violations, 22 buffers
+     - 2,600
+     - 17 threshold swaps
+
+E4 routed with no violation and has 66,931 cells, taps and fill aside. Its extraction was
+timed with the project's own report (``eco/report.tcl``, one corner a session, on the sign-off
+SDC), and the signoff run on it was stopped, because both classes were still open:
+
+.. code-block:: text
+
+   corner slow: setup wns 0.0 ps (worst +7.3 ps), hold worst +22.0 ps
+   corner fast: hold wns -1.6 ps tns -3.3 ps failing endpoints 3
+   max slew at SS: 290 pins over 320 ps, 251 of them test-enable pins, worst
+     u_interleaver.entry[191].u_gate.gate/SE 465.8 ps
+
+The tree stage had buffered the test-enable nets to within the limit on its placement estimate,
+but these nets are long and have many loads (``net11260``, one BUFx16f, 56 loads, 46.6 fF of
+wire), and at their far ends the extracted slew is at least 45% above the estimate. The three
+scan inputs that miss hold at FF got no hold buffer in the ECO, although its margin was 15 ps.
+The capture flop's leaf buffer, ``clkbuf_leaf_44_clk_core_regs``, takes 48.3 ps at FF against
+29.6 ps for the launch flop's leaf: the ECO's full reroute had moved the clock wires too.
+
+Third attempt (run E5)
+----------------------
+
+The ECO stage now works on the extracted layout of R5 without routing it again:
+
+* It collects the nets of the ``scan_en`` and ``test_mode`` trees through their buffers (479
+  nets with the nets of any pin over 300 ps), holds every other net with ``dont_touch``, and
+  runs ``repair_design -max_wire_length 50`` on them. Cutting by length does not depend on the
+  new nets' parasitics, which the repair on extracted parasitics lacks (EST-0027).
+* Hold is repaired with a margin of 8 ps, since the wires of every unchanged net, the clock
+  nets among them, now stay.
+* Only changed nets, and the nets whose wires end on a pin at a gcell line, are routed again,
+  as in the ECO rounds of the 960 MHz change.
+
+On R5 it inserted 236 buffers in 97 nets (28 slew violations, 97 long wires), made 17
+threshold swaps for 2 setup endpoints and added 37 hold buffers, and routed 820 changed nets
+and 87 more.

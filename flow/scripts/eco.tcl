@@ -74,8 +74,10 @@ foreach port [get_ports {scan_out[*]}] {
 # unless they are released.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_long_nets [concat [test_enable_nets] [slow_nets 300.0]] 50
-repair_design
+# Nets within 15% of the limit are repaired too. On E5, seven pins that were below the
+# limit before its routing ended up to 17 ps above it.
+repair_long_nets [concat [test_enable_nets] [slow_nets 272.0]] 50
+repair_design -slew_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # timing
