@@ -278,3 +278,25 @@ The ECO stage now works on the extracted layout of R5 without routing it again:
 On R5 it inserted 236 buffers in 97 nets (28 slew violations, 97 long wires), made 17
 threshold swaps for 2 setup endpoints and added 37 hold buffers, and routed 820 changed nets
 and 87 more.
+The route reached 0 violations. On the extraction of E5 the project's own report reads:
+
+.. code-block:: text
+
+   corner slow: setup worst +24.4 ps, hold worst +18.2 ps
+   corner fast: hold worst +6.6 ps
+   max slew at SS: 7 pins over 320 ps, worst u_interleaver.entry[118].u_gate.gate_clone3/ENA
+     337.1 ps
+
+Every test-enable pin is within the limit, and hold passes at both corners. The seven pins left
+are the enable nets of two clock gates and their clones, driven by small logic gates
+(``_48284_``, a NOR2x1, drives 19.2 fF of wire to five loads). On the extraction of R5 this net
+reached 291.5 ps, below the limit and below the 300 ps at which the stage cut nets by length,
+and the ECO's routing moved it to 337.1 ps. E5 also gives the margin for the late change:
+setup at 1,041.7 ps on its extraction is -11.5 ps, TNS -33.5 ps, on 5 endpoints.
+
+Fourth attempt (run E6)
+-----------------------
+
+The ECO stage repairs slew with a margin of 15% (272 ps), both in the cut by length and in the
+general repair. On R5 it inserted 290 buffers in 129 nets and 7 more in 17 nets, made 17
+threshold swaps and added 39 hold buffers, and routed 917 changed nets again.

@@ -271,3 +271,33 @@ Run table
      - 0 router markers
      - 64,349 cells, taps and fill aside
      - ``closure_928.rst``
+   * - C4, R5
+     - 2f759e9, placement of P4
+     - tree and route stages with the test-enable nets released for electrical repair
+     - +36.9 ps at global route, -17.4 ps extracted (1 endpoint)
+     - -17.4 ps extracted
+     - +1.2 ps FF extracted
+     - 0
+     - 0 router markers
+     - 64,309 cells, 4,865 hold buffers in the two stages
+     - ``closure_928.rst``
+   * - E4
+     - 2f759e9, layout of R5
+     - ECO with a 15 ps hold margin, whole block routed again
+     - +7.3 ps
+     - 0
+     - -1.6 ps FF, 3 scan inputs
+     - 0
+     - 0 router markers; 290 pins over the slew limit at SS
+     - 66,931 cells
+     - ``closure_928.rst``
+   * - E5
+     - ac86f61, layout of R5
+     - ECO cutting long nets by length, hold margin 8 ps, changed nets routed again
+     - +24.4 ps (-11.5 ps at 1,041.7 ps, 5 endpoints, TNS -33.5 ps)
+     - 0
+     - +6.6 ps FF, +18.2 ps SS
+     - 0
+     - 0 router markers; 7 pins over the slew limit at SS, worst 337.1 ps
+     - 450 cells placed, 907 nets routed again
+     - ``closure_928.rst``
