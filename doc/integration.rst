@@ -1,23 +1,148 @@
 Integration notes
 =================
 
-These notes are for the integration of ``ssa`` into the data-path chip. The
-block's function and ports are described in the Saddleback-SSA specification and interface
-description.
+``ssa`` is a hardened block of the data-path chip, 176.688 um wide and 280.800 um tall, with 13
+SRAM macros. It comes in two revisions with the same ports, pins, macros, power grid and clock
+tree. The 928 MHz revision (``build/ssa``) serves the current 116 MHz column. The 960 MHz
+revision (``build/ssa960``) serves the 120 MHz column and differs from it only by the cells that
+its timing ECO rounds resized, swapped to another threshold flavor or inserted. Function and
+ports are described in the Saddleback-SSA specification and interface description.
+
+State of the revisions
+----------------------
+
+The 928 MHz revision is signed off: run SO5 on the layout of E6 ends SIGNOFF PASS, and every
+one of the project's own checks passes on it. The 960 MHz revision is made by three ECO rounds
+on that layout, which changed 7 instances (0.01%), and is not yet signed off: its signoff run
+had not finished when these notes were written.
+
+Pins
+----
+
+Figure ports are on the west edge, shot ports on the east edge, and the register port, clocks,
+resets and scan ports on the south edge. Signal pins are on M4 (west and east) and M5 (south),
+none under a reserved M7 band. The table below lists every pin in its order along its edge,
+counted from the die's lower left corner (y on the west and east edges, x on the south edge).
+Bits of a bus are not in bit order, because the pin placer ordered them by their logic. Both
+revisions have the same pins.
+
+.. include:: pins.rst
+
+Routing and power
+-----------------
+
+The block uses M1 to M7 for signals. Six vertical bands on M7, over the macro bodies, are kept
+free for the top level's DRAM bus, which runs north to south over the block. They hold 900 of
+the block's 2,693 M7 tracks, and no shape of the block lies in them. The block's LEF shows them
+as gaps in its M7 obstruction.
+
+.. list-table:: Reserved M7 bands (full height of the die)
+   :header-rows: 1
+
+   * - Band
+     - x from (um)
+     - x to (um)
+   * - 1
+     - 2.160
+     - 11.760
+   * - 2
+     - 43.952
+     - 53.552
+   * - 3
+     - 62.640
+     - 72.240
+   * - 4
+     - 104.432
+     - 114.032
+   * - 5
+     - 123.120
+     - 132.720
+   * - 6
+     - 164.912
+     - 174.512
+
+M8 and M9 carry power. The block's supply pins are its M9 straps, and the top level connects to
+them from its own M9 or from bumps. The static IR drop limit of 2% is shared between the levels,
+since their drops add.
+
+Power on the specification's sustained workload, as the signoff run estimates it at TT, is
+83.3 mW at 928 MHz (run SO5), 71.2 mW of it in the SRAMs, whose figure rests on their
+typical-only views. The block's own static IR drop is 0.54% (3.78 mV) in that run, taking 3 mW
+for each ``fakeram_256x128`` and 1 mW for the table. The 960 MHz figures come with its signoff
+run, which has not finished.
 
 Clocks
 ------
 
-``clk_core`` comes from the chip's core clock, eight times the column's shot clock: 928 MHz for
-the current 116 MHz column, and 960 MHz for the 120 MHz column once the faster blanker and
-deflection DAC are qualified. The two revisions of the block have the same ports, macros, pins,
-power grid and clock tree. ``clk_reg`` is the 100 MHz control clock and has no phase relation to
-``clk_core``. Both clocks enter on the south edge.
+``clk_core`` enters on the south edge and is the chip's core clock, eight times the column's shot
+clock. ``clk_reg`` is the 100 MHz register port clock and has no phase relation to ``clk_core``.
+The port budgets count from the mean arrival of each clock at the block's registers, so the top
+level must deliver ``clk_core`` to the block's pin early by that mean insertion delay, balanced
+against the decompressor's and the deflection sequencer's registers. The inputs are given 40%
+of the period and the outputs 50% (417 ps in and 521 ps out at 960 MHz), counted from that mean.
 
-The port budgets count from the mean arrival of each clock at the block's registers. The top
-level must deliver ``clk_core`` to the block's clock pin with its own insertion delay balanced to
-the decompressor's and the deflection sequencer's registers, minus the block's insertion delay
-given in the run records.
+The figures below are from the project's clock tree check on the extracted layout of the
+928 MHz revision (run E6). The 960 MHz revision has the same tree, since its rounds change no
+clock cell or clock wire, and its insertion delays are the same.
+
+.. list-table:: Clock arrival at the registers and SRAM clock pins, run E6
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Mean insertion (ps)
+     - Latest insertion (ps)
+     - Skew (ps)
+   * - ``clk_core``
+     - SS
+     - 11,662
+     - 389.7
+     - 431.3
+     - 93.1
+   * - ``clk_core``
+     - TT
+     - 11,662
+     - 301.0
+     - 336.9
+     - 73.9
+   * - ``clk_core``
+     - FF
+     - 11,662
+     - 252.4
+     - 284.8
+     - 65.0
+   * - ``clk_reg``
+     - SS
+     - 92
+     - 173.1
+     - 181.0
+     - 28.2
+   * - ``clk_reg``
+     - TT
+     - 92
+     - 127.1
+     - 132.7
+     - 19.3
+   * - ``clk_reg``
+     - FF
+     - 92
+     - 100.9
+     - 105.2
+     - 14.7
+
+The specification allows 108 ps of skew and 540 ps of insertion at every corner.
+
+The SRAMs have a typical-only timing view, so every figure at SS and FF that involves an SRAM
+pin (their clock arrival among them) rests on that view under a 10% derate and is an estimate.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low, and may be asserted at any time.
+They must stay low for at least 60 ns and 40 ns. A core reset discards every segment in flight,
+so the decompressor must restart at a segment header after it. Register accesses that meet a
+reset behave as the interface description says.
 
 Sequencer buffering
 -------------------
@@ -31,29 +156,22 @@ with no idle shot clock. Over a sustained workload the block delivers a shot eve
 better, well ahead of the column's one shot per eight cycles, so the buffer refills between
 pauses.
 
-Resets
-------
+Scan and test
+-------------
 
-``rst_core_n`` and ``rst_reg_n`` are asynchronous and may be asserted at any time. They must stay
-low for at least 60 ns and 40 ns. A core reset discards every segment in flight, so the
-decompressor must restart at a segment header after it. Register accesses that meet a reset
-behave as the interface description says.
-
-Routing and power
------------------
-
-The block uses M1 to M7 for signals. Six vertical bands on M7, over the macro bodies, are kept
-empty for the top level's DRAM bus, which runs north to south over the block. The bands together
-hold at least a third of the block's M7 tracks, and their positions are in the block's LEF as
-routing obstructions with gaps. M8 and M9 carry power. The block's supply pins are its M9 straps,
-and the top level connects to them from its own M9 or bumps. The static IR drop limit of 2% is
-shared between the levels, since their drops add, and the block's own share at its workload is
-given in the run records.
+The block has full scan in 16 chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14
+hold 776 or 777 ``clk_core`` flops each, and chain 15 holds the 88 ``clk_reg`` flops. In the
+``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz from their ports,
+every clock gate is open through its test enable, the reset synchronizers are bypassed and the
+SRAMs are disabled. ASAP7's scan flop has only an inverted output, so each flop inverts the bit
+that it passes on. In ``func`` both test pins must be held at 0, and every scan output is then
+held low.
 
 Hand-off views
 --------------
 
-``make views`` writes the following into ``build/ssa/views``.
+``make views`` writes the views of the 928 MHz revision into ``build/ssa/views``, and ``make
+signoff`` also writes those of the 960 MHz revision into ``build/ssa960/views``.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +181,8 @@ Hand-off views
    * - ``ssa.gds``
      - The final layout. The SRAMs are empty cells, because the kit has no layout for them.
    * - ``ssa.lef``
-     - Abstract with the signal pins on M4 and M5, the M9 supply straps, and obstructions on every
-       layer the block uses, except the six M7 bands
+     - Abstract with the signal pins, the M9 supply straps, and obstructions on every layer the
+       block uses, with the six M7 bands left free
    * - ``ssa_slow.lib``, ``ssa_typical.lib``, ``ssa_fast.lib``
      - Timing models at SS, TT and FF, each written in a session with only that corner loaded
        and with the extracted parasitics
@@ -76,14 +194,43 @@ Hand-off views
    * - ``ssa_func.sdc``, ``ssa_shift.sdc``
      - The block's constraints as written by the timer, with no reference to other files
 
-The timing models are written from the block's SDC without its input driving cell. They include
-the block's 5% derates and its clock uncertainty, so the top level should not apply its own
-derate to the block's arcs again. Figures that rest on the SRAMs' typical-only timing view are
-estimates.
+The timing models are written from the block's SDC without its input driving cell, because the
+model would otherwise count the clock pin's driver into every arc. They include the block's 5%
+derates and its clock uncertainty, so the top level should not apply its own derate to the
+block's arcs again.
 
-Scan
-----
+Databases, scripts and run records
+----------------------------------
 
-The block has 16 scan chains on ``scan_in`` and ``scan_out``. In shift mode ``scan_en`` and
-``test_mode`` are 1, both clocks run at 100 MHz, every clock gate is open and the SRAMs are
-disabled. The ``clk_reg`` flops have a chain of their own.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What it is
+   * - ``build/ssa/6_route.odb``
+     - Routed 928 MHz layout before the ECO stage, with its extraction ``6_route.spef``
+   * - ``build/ssa/6_eco.odb``, ``6_final.odb``
+     - The 928 MHz layout after its repair on extracted parasitics, filled. This is the frozen
+       database of the late change.
+   * - ``build/ssa960/eco_1.odb`` to ``eco_3.odb``
+     - The 960 MHz layout after each ECO round, each with the extraction that the next round
+       reads. ``6_final.odb`` is the last round's layout.
+   * - ``flow/scripts/``
+     - The block's OpenROAD stages: floorplan, power grid, placement with scan, clock tree,
+       routing, ECO, final and views
+   * - ``eco/``
+     - The 960 MHz rounds. ``flow/eco960.mk`` runs them.
+   * - ``signoff/ssa.toml``, ``signoff/ssa_960.toml``
+     - Sign-off configuration of each revision. The second names the frozen database and what
+       must not change.
+   * - ``signoff/pending``
+     - Every item that a revision does not yet meet, with its figure
+   * - ``runs/``
+     - The run table, run records and the recorded sign-off figures
+
+Open items
+----------
+
+* The 960 MHz revision has no finished signoff run and no checked views.
+* No single ``make signoff`` has run from a clean checkout on the scripts of E6.
+* Figures that involve the SRAMs are estimates, since their views are typical only.

@@ -226,3 +226,42 @@ stage. Of these, 255 drive gate enable or test-enable pins among their loads (EN
 nets that now reach a gate's clones across up to 90 um, and the rest drive other logic and
 buffers. The 16 new port
 buffers are the scan outputs'.
+
+Run E6
+------
+
+The layout of E6, which the ECO stage made from R5 (the tree stage of C4 with its test-enable
+nets buffered), classifies with one more rule, ``max_lengthN``, the buffers of the ECO's cut by
+length:
+
+.. list-table:: Cells by origin, runs R4 and E6
+   :header-rows: 1
+
+   * - Origin
+     - R4
+     - E6
+   * - Logic from synthesis
+     - 38,118
+     - 38,118
+   * - Scan
+     - 11,751
+     - 11,751
+   * - Clock tree (buffers, SRAM chains, gate clones)
+     - 2,684 (450, 97, 2,137)
+     - 2,684 (450, 97, 2,137)
+   * - Hold buffers
+     - 6,070
+     - 6,097
+   * - Timing and electrical repair
+     - 5,405
+     - 5,742 (130 of them ``max_length*``)
+   * - Port buffers
+     - 253
+     - 253
+   * - Placed cells
+     - 64,281
+     - 64,645
+
+The 337 more repair buffers are the test-enable trees, now buffered in the tree stage and cut
+by length in the ECO. Routed cells are 29.7% above the 49,851 logic cells of synthesis, and
+hold buffers are 9.4% of the placed cells.

@@ -300,3 +300,63 @@ Fourth attempt (run E6)
 The ECO stage repairs slew with a margin of 15% (272 ps), both in the cut by length and in the
 general repair. On R5 it inserted 290 buffers in 129 nets and 7 more in 17 nets, made 17
 threshold swaps and added 39 hold buffers, and routed 917 changed nets again.
+The route reached 0 violations. On its extraction the project's own report reads setup
++25.4 ps at SS, hold +18.1 ps at SS and +5.9 ps at FF, and no pin over the slew limit at SS.
+
+Sign-off run SO5
+----------------
+
+SO5 is the full signoff run on the layout of E6, in ``func`` and ``shift`` at SS, TT and FF, with
+an empty pending list and ``--record``. A first start with the two rows of SO4 still pending
+failed only on those rows ("nothing fails under the pending row"), so they were removed and the
+run started again.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PASS ssa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Slack in SO5, both modes
+   :header-rows: 1
+
+   * - Corner
+     - Setup (``func``)
+     - Hold
+   * - SS
+     - +25.4 ps
+     - +15.5 ps
+   * - TT
+     - +191.3 ps
+     - +12.0 ps
+   * - FF
+     - +275.8 ps
+     - +5.9 ps
+
+Power is 83.3 mW on the workload (71.2 mW in the SRAMs), static IR drop 0.54%, 0 DRC violations,
+64,645 placed cells and 703,045 um of wire. ``make own-checks`` passes on the same layout: four-state
+simulation, floorplan, scan and M7 check, SLVT share 6.6%, clock tree (``clk_core`` skew 93.1,
+73.9 and 65.0 ps at SS, TT and FF, latest insertion 431.3 ps), scan shift through all 16 chains,
+the views and each check's failing-input test.
+
+Attempts by class
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Attempts
+     - Best figure
+   * - Test-enable and gate-enable slew
+     - E3 (ECO repair released), C4/R5/E4 (tree and route stages released), E5 (cut by
+       length), E6 (15% slew margin)
+     - 0 pins over at SS (SO5)
+   * - Hold at FF on scan inputs
+     - E3 (margin 5 ps), E4 (margin 15 ps), E5 and E6 (incremental route, margin 8 ps)
+     - +5.9 ps (SO5)
+   * - Setup at SS
+     - ECO threshold swaps in every attempt
+     - +25.4 ps (SO5); at 1,041.7 ps -10.5 ps, TNS -28.4 ps, 5 endpoints on the extraction of
+       E6

@@ -301,3 +301,33 @@ Run table
      - 0 router markers; 7 pins over the slew limit at SS, worst 337.1 ps
      - 450 cells placed, 907 nets routed again
      - ``closure_928.rst``
+   * - E6
+     - 67eb487, layout of R5
+     - ECO as E5 with a 15% slew margin
+     - +25.4 ps
+     - 0
+     - +5.9 ps FF, +18.1 ps SS
+     - 0
+     - 0 router markers; no pin over the slew limit at SS
+     - 64,645 cells, taps and fill aside
+     - ``closure_928.rst``
+   * - SO5
+     - 67eb487 with an empty pending list, layout of E6
+     - full signoff run in func and shift at SS, TT and FF, SIGNOFF PASS, 28 passed
+     - +25.4 ps (-10.5 ps at 1,041.7 ps, 5 endpoints)
+     - 0
+     - +5.9 ps FF, +15.5 ps SS
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 64,645 cells, taps and fill aside
+     - ``closure_928.rst``
+   * - V1 to V3
+     - 67eb487, frozen layout of E6
+     - 960 MHz ECO rounds, routed, final stage
+     - 0 failing endpoints on V1's extraction
+     - 0
+     - 0 failing endpoints
+     - 0
+     - 0 router markers (V1)
+     - 7 cells changed (0.01%)
+     - ``eco_960.rst``

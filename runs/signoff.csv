@@ -9,16 +9,16 @@ ssa,bench_r2_segment3_cycles_per_shot,1.015
 ssa,bench_r8_touching_pairs,6
 ssa,bench_resets_with_output,21
 ssa,bench_touching_pairs,2
-ssa,cell_area_um2,10040.7
+ssa,cell_area_um2,10071.5
 ssa,core_area_um2,47656.3
 ssa,die_area_um2,49614
 ssa,excepted_endpoints,310
 ssa,exceptions,17
-ssa,hold_slack_ns,-0.008788
+ssa,hold_slack_ns,0.005949
 ssa,max_delays_ns,11.0776
 ssa,period_ns,1.0776
-ssa,power_mw,83.2865
-ssa,setup_slack_ns,0.002633
+ssa,power_mw,83.2739
+ssa,setup_slack_ns,0.025399
 ssa,synth_cells,54688
 ssa,timed_endpoints,55649
-ssa,wire_length_um,703416
+ssa,wire_length_um,703045

@@ -14,6 +14,7 @@ set rules {
   hold      repair_hold       {^hold[0-9]+$}                             {^(HB|BUF)}
   repair    placement_buffer  {^place[0-9]+$}                            {^BUF}
   repair    long_wire         {^wire[0-9]+$}                             {^BUF}
+  repair    max_length        {^max_length[0-9]+$}                       {^BUF}
   repair    load_slew         {^load_slew[0-9]+$}                        {^BUF}
   repair    rebuffer          {^rebuffer[0-9]+$}                         {^BUF}
   repair    split_load        {^split[0-9]+$}                            {^BUF}

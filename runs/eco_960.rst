@@ -1,0 +1,49 @@
+ECO rounds of the 960 MHz revision (runs V1 to V3)
+==================================================
+
+The 960 MHz revision starts from the routed and filled 928 MHz database of run E6
+(``build/ssa/6_final.odb``), which is frozen. ``flow/eco960.mk`` extracts it, then runs the
+three rounds of ``eco/`` in turn, each on the database and extraction of the one before, with
+``clk_core`` at 1,041.7 ps. All three ran through make from commit 67eb487 (the rounds' scripts
+as in the commit that adds this record), on 8 threads.
+
+.. list-table:: Rounds on the layout of E6
+   :header-rows: 1
+
+   * - Round
+     - Moves
+     - Setup at SS before, extracted
+     - Changes
+     - Routing
+   * - V1
+     - threshold swaps and sizing on failing paths
+     - -10.5 ps, TNS -28.4 ps, 5 endpoints
+     - 4 threshold swaps kept in place, 3 cells sized and placed
+     - 11 changed nets and 53 nets ending on a pin at a gcell line routed again; 0 violations
+       after 24.4 minutes of detailed routing, no DRT-1231
+   * - V2
+     - every move of the resizer, buffering included
+     - 0 failing endpoints
+     - none
+     - none
+   * - V3
+     - electrical repair, scan output buffers, hold at SS and FF
+     - 0 failing endpoints, hold 0 failing
+     - none
+     - none
+
+Hold at SS and FF had no failing endpoint before and after each round on the round's own
+extraction. Round 1 alone closed setup, so rounds 2 and 3 found nothing to do and kept their
+input databases unchanged.
+
+Against the frozen database, ``scripts/count_changes.py`` counts 7 of 64,645 cells changed
+(0.01%, against at most 4%): 3 resized and 4 swapped to another threshold flavor, none added or
+removed. The SLVT share is 6.6% (4,262 cells). ``scripts/check_eco_layout.py`` finds the 13
+macros and 184,260 supply shapes on 19 layers unchanged.
+
+The signoff run on the 960 MHz database (``signoff run signoff/ssa_960.toml``) and its views had
+not finished when this record was committed.
+
+A trial of the same rounds on the layout of E5 (the third closure attempt of the 928 MHz
+revision) gave -11.5 ps, TNS -33.5 ps, on 5 endpoints before round 1, and the same 4 swaps and 3
+resized cells. It was stopped after round 2 once E6 replaced E5.

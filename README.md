@@ -5,58 +5,63 @@ chip. It cuts the figures of a segment into shots that each lie in one sub-field
 2,048 shots by sub-field through a sorting network and an eight-way merge tree over two SRAM sort
 buffers, and sends them to the deflection sequencer in an order in which consecutive sub-fields do
 not touch wherever the segment allows. It is one hardened block, `ssa`, in ASAP7 with 13 SRAM
-macros and about 55,000 cells, clocked at 928 MHz (960 MHz after the late change) with a 100 MHz
-register port.
+macros and about 67,000 placed cells, clocked at 928 MHz with a 100 MHz register port. A second
+revision runs at 960 MHz and is made from the first by timing ECO rounds on its routed database.
 
 <img src="runs/routed.png" width="260" alt="routed layout of ssa">
 
-The picture is the routed database of run E3 (the ECO on the layout of R4): the north and south
+The picture is the routed database of run E6, the ECO on the layout of R5: the north and south
 macro rows, the logic band between them, and the six M7 bands reserved for the top level
 (shaded), which no wire of the block enters.
 
 ## Status
 
-**The design is not signed off.** Run R4 rebuilds placement, clock tree and routing with a new
-clock tree (gate clones placed at their flops, gates sized to load, a tree on the two roots
-only), and the ECO stage (run E3) repairs it on extracted parasitics and routes the whole block
-again with no violation. The full signoff run on the layout of E3 (run SO4) passes setup at SS
-(+2.6 ps), capacitance, `clocks` (clock-pin slew within 60 ps at TT), power, IR drop,
-equivalence with the gate clones and the project's clock tree check
-(`clk_core` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF, latest insertion 443.8 ps). It fails
-on two items, both in `signoff/pending` with their figures: 406 pins over the 320 ps slew limit
-on the test-enable nets of the clock gate clones (worst 457 ps, down from 2.11 ns in run SO3),
-and hold at FF on 3 scan inputs (-8.8 ps). SO4 ran with an empty pending list and ended SIGNOFF FAIL
-with 26 checks passed, DRC and LVS among them. It is recorded in `runs/signoff.csv` and
-[the closure record](runs/closure_928.rst).
+**The 928 MHz revision is signed off.** Run SO5, the full signoff run on the layout of E6 with
+an empty pending list, ends **SIGNOFF PASS** with 28 checks passed (DRC, LVS, timing in `func`
+and `shift` at SS, TT and FF, electrical, clocks, power, IR drop, equivalence, gate-level
+simulation, mutants among them), and every one of the project's own checks passes on that
+layout. `runs/signoff.csv` is recorded from SO5. The figures below come from commit 67eb487,
+whose flow made E6 from the placement of P4 through the stages C4, R5 and E6, each run by make
+in the working build folder (the ECO stage went through four attempts; see
+[the closure record](runs/closure_928.rst)). No single `make signoff` has yet run end to end
+from a clean checkout on these scripts.
+
+**The 960 MHz revision is not signed off yet.** Its three ECO rounds ran on the frozen layout of
+E6 (runs V1 to V3, [record](runs/eco_960.rst)): round 1 closed setup at 1,041.7 ps from -10.5 ps
+with 4 threshold swaps and 3 resized cells, 7 of 64,645 instances (0.01%), and rounds 2 and 3
+found nothing to change. Its signoff run had not finished when these figures were committed.
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
-the synthesized area (24,762.3 um2 of cells and macros) at an aspect of 1.604. Later RTL changes
-need a reason from a report, a review or a failing test.
+the synthesized area (24,762.3 um2 of cells and macros) at an aspect of 1.604.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained output | at most 5.0 cycles per shot | 3.426 | bench `workload`, run F3 |
-| Longest output pause between segments | at most 3,000 cycles | 2,536 | bench `slow`, run F3 |
-| Testbench on RTL | every run passes | 10 of 10 runs pass | run SO1 |
-| Line and branch coverage | 90% | 99.6% lines, 99.3% branches | run F3, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run --only mutants`, and CI at e34b342 |
-| Control outputs after reset, four-state | never unknown | pass | `make four-state` |
-| Scan chains | 16, `clk_reg` on its own | 16 chains of 88 to 777 flops shift through | `make scan-shift-final` on the layout of E3 |
-| Cell count | about 50,000 | 49,851 logic cells synthesized, 64,349 after the tree, repair, routing and the ECO (taps and fill aside) | runs R4, E3 |
-| Starting utilization, aspect | 52%, 1:1.6 | 52.0%, 1.604 | run R3 |
-| M7 reservation | at least a third of the tracks, no block shape | 900 of 2,693 tracks in six bands, no wire in them | run R3 |
-| Setup slack at SS, extracted | not negative | +2.6 ps (-33.3 ps at 1,041.7 ps, 4 endpoints, TNS -81.4 ps) | run SO4 parasitics, `scripts/report_margin.tcl` |
-| Hold slack at FF and SS, extracted | not negative | -8.8 ps at FF on 3 scan inputs (TNS -15.2 ps), met at SS | run SO4 |
-| Routing | no violation | 0 router markers after 7 iterations of the ECO stage | run E3 |
-| Clock-pin slew at TT | at most 60 ps | within 60 ps on every clock pin (signoff `clocks` 16 of 16), from 69.3 ps on 3 pins before the ECO | runs SO4, SO3 |
-| Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 94.5, 79.6 and 70.7 ps at SS, TT and FF; latest insertion 443.8 ps at SS | `make clock-tree` on the layout of E3 |
-| SLVT share | at most 25% | 6.5% of cells | `make slvt` on the layout of E3 |
-| Static IR drop | at most 2% per rail | 0.38% (2.65 mV), an estimate with the SRAM power the specification assigns | run SO1 |
-| Power at 928 MHz | (reported) | 81.1 mW on the workload, 71.2 mW of it in the SRAMs | run SO1 |
+| Target | Specification | 928 MHz revision | Run | 960 MHz revision | Run |
+|---|---|---|---|---|---|
+| Clock period of `clk_core` | 1,077.6 ps, 1,041.7 ps after the late change | 1,077.6 ps | | 1,041.7 ps | |
+| Sustained output | at most 5.0 cycles per shot | 3.426 | SO5 bench `workload` | same RTL | |
+| Longest output pause between segments | at most 3,000 cycles | 2,536 | SO5 bench `slow` | same RTL | |
+| Testbench on RTL | every run passes | 14 of 14 bench items | SO5 | same RTL | |
+| Line and branch coverage | 90% | 99.6% lines, 99.3% branches | SO5 | same RTL | |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO5 | same RTL | |
+| Control outputs after reset, four-state | never unknown | pass | `make four-state` | same RTL | |
+| Scan chains | 16, `clk_reg` on its own | 16 chains of 88 to 777 flops shift through | `make scan-shift-final` on E6 | same chains (no flop changed) | |
+| Cell count | about 50,000 | 49,851 logic cells synthesized, 64,645 placed cells after tree, repair, routing and ECO (taps and fill aside) | E6 | 64,645 | V1 to V3 |
+| Changed instances against the frozen database | at most 4% | | | 7 (0.01%): 3 resized, 4 threshold swaps | `scripts/count_changes.py` on V3 |
+| Starting utilization, aspect | 52%, 1:1.6 | 52.0%, 1.604 | R3 | unchanged | |
+| M7 reservation | at least a third of the tracks, no block shape | 900 of 2,693 tracks in six bands, no wire in them | `make check-final` on E6 | supply shapes and macros unchanged (`scripts/check_eco_layout.py`) | |
+| Setup slack at SS, extracted | not negative | +25.4 ps (+191.3 ps at TT, +275.8 ps at FF) | SO5 | not yet judged by signoff |  |
+| Hold slack at SS and FF, extracted | not negative | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SO5 | not yet judged by signoff |  |
+| Slew, capacitance, fanout | within the kit's limits | pass (`electrical` 13 of 13) | SO5 | not yet judged by signoff |  |
+| Routing and DRC | no violation | 0 router markers, 0 DRC violations, LVS passes | SO5 | not yet judged by signoff |  |
+| Clock-pin slew at TT | at most 60 ps | within 60 ps (`clocks` 16 of 16) | SO5 | not yet judged by signoff |  |
+| Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 93.1, 73.9 and 65.0 ps at SS, TT and FF; latest insertion 431.3 ps at SS | `make clock-tree` on E6 | same tree (no clock cell or clock wire changed) | |
+| SLVT share | at most 25% | 6.6% of cells | `make slvt` on E6 | 6.6% | `scripts/check_slvt.py` on V3 |
+| Static IR drop | at most 2% per rail | 0.54% (3.78 mV), with the SRAM power the specification assigns | SO5 | not yet judged by signoff |  |
+| Power on the workload | (reported) | 83.3 mW at 928 MHz, 71.2 mW of it in the SRAMs | SO5 | not yet judged by signoff |  |
 
 Run records are in [runs/](runs/runs.rst). Figures that involve the SRAMs rest on their
-typical-only timing view and are estimates.
+typical-only timing view and are estimates. The integration notes for both revisions are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Repository
 
@@ -67,12 +72,13 @@ typical-only timing view and are estimates.
 | `model/` | Python reference model and its tests |
 | `tests/cases/` | Testbench stimulus and expected results, generated by `tests/gen_cases.py` from the model |
 | `tests/unit/` | Unit testbenches of the merge tree, writer, sorting network, sequencer, interleaver, front end and register port |
-| `tests/*_check/`, `tests/scan_shift/` | Tests that show each of the project's own checks failing on a bad input |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the block's own OpenROAD stages: floorplan, power grid, placement with scan, clock tree, routing, ECO, final, hand-off views |
-| `scripts/` | The project's own checks: floorplan and scan, SLVT share, clock tree, views, four-state and scan shift simulations |
-| `signoff/` | Sign-off configuration, the specification's locked limits and the pending list |
-| `doc/` | Specification, interface, design review and integration notes |
+| `tests/*_check/`, `tests/scan_shift/`, `tests/eco_count/` | Tests that show each of the project's own checks failing on a bad input |
+| `constraints/` | SDC of the `func` and `shift` modes; the `func` period is a variable, 1,077.6 ps by default |
+| `flow/` | ORFS synthesis settings and the block's own OpenROAD stages: floorplan, power grid, placement with scan, clock tree, routing, ECO, final, hand-off views; `flow/eco960.mk` makes the 960 MHz revision |
+| `eco/` | The three timing ECO rounds of the 960 MHz revision |
+| `scripts/` | The project's own checks (floorplan and scan, SLVT share, clock tree, views, changed instances, macros and supply shapes), the four-state and scan shift simulations, and report generators |
+| `signoff/` | Sign-off configuration of each revision (`ssa.toml`, `ssa_960.toml`), the specification's locked limits and the pending list |
+| `doc/` | Specification, interface, design review and integration notes; `doc/pins.rst` is generated by `make pin-table` |
 | `runs/` | Run table, run records and `signoff.csv` |
 
 ## Use
@@ -81,54 +87,46 @@ The tools are the machine's installed OpenROAD, ORFS (`$FLOW_HOME`), Yosys, Veri
 KLayout and the `signoff` command, which is the project's sign-off and is required. Python 3 with
 pytest runs the model's tests.
 
-    make test        # model, cases, unit tests, four-state check, signoff lock/design/bench/
-                     # coverage/mutants, synthesis and placement, floorplan check, the checks'
-                     # own tests, signoff --early
-    make synth       # ORFS synthesis into build/ssa/synth
-    make place       # floorplan, power grid and placement with scan into build/ssa
-    make final       # clock tree, routing and GDS
-    make views       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/ssa/views
-    make signoff     # everything above, the full signoff run and every own check
+    make test          # model, cases, unit tests, four-state check, signoff lock/design/bench/
+                       # coverage/mutants, synthesis and placement, floorplan check, the checks'
+                       # own tests, signoff --early
+    make synth         # ORFS synthesis into build/ssa/synth
+    make place         # floorplan, power grid and placement with scan into build/ssa
+    make final         # clock tree, routing, ECO and GDS of the 928 MHz revision
+    make views         # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/ssa/views
+    make revision-960  # the 960 MHz ECO rounds, final stage and views in build/ssa960
+    make signoff       # both revisions, both signoff runs and every own check
+    make signoff-base  # the 928 MHz revision alone
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
-changes. `make test` took 26 minutes in CI on 15 cores beside other runs (`.ci/run` runs its steps side
-by side; the placement chain bounds it), The stages of `make signoff` took about five hours in runs P4 to
-E3, most of it in detailed routing (56 minutes on 8 threads in the route stage and about as long
-in the ECO stage) and the signoff run.
+changes. `make test` took 29 minutes in CI on 15 cores (`.ci/run` runs its
+steps side by side; the placement chain bounds it). From placement, the 928 MHz revision took
+about three hours in runs C4, R5 and E6 beside other runs, most of it in detailed routing (about
+an hour in the route stage, 40 minutes in the ECO stage) and the signoff run (about 50 minutes).
 
 The project's own checks, run by `make signoff`, cover what the signoff command does not
 measure: the four-state simulation, utilization, aspect and the M7 reservation with the routed
 wires (`check-final`), the SLVT share, clock skew and insertion delay at SS, TT and FF on the
 extracted layout (`clock-tree`), a gate-level shift through every scan chain
-(`scan-shift-final`) and the hand-off views (`check-views`). Each has a test that shows it
-failing on a bad input (`make check-tests`).
+(`scan-shift-final`) and the hand-off views (`check-views`). For the 960 MHz revision they run on
+its database at its clock, with the count of changed instances against the frozen database and a
+check that macros and supply shapes did not move (`eco960-checks`). Each check has a test that
+shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
 
 ## Open items
 
-- The design is not signed off. On the layout of E3 (run SO4) 406 pins on the test-enable
-  nets of the gate clones exceed the 320 ps slew limit (worst 457 ps), and 3 scan inputs miss
-  hold at FF by up to 8.8 ps. The ECO's electrical repair ran once on these nets and its hold
-  repair ran before the whole block was routed again. Neither has had three attempts.
-- No single `make signoff` has run end to end from a clean checkout. Every stage of R4 ran
-  through make. The ECO stage (run E3) ran from a copy of its script with absolute paths in a
-  scratch folder and was installed with its stamp, and SO3's stream was made from the routed
-  database without the ECO by the previous final script.
-- The clock tree stage measures the flops' mean before the SRAM chains load the tree, so on the
-  extracted layout the SRAMs arrive about 38 ps ahead of the mean at SS (still inside the skew
-  target). Its electrical repair leaves the test-enable nets unbuffered, which the ECO stage
-  only partly repairs.
-- 5,393 of the tree stage's hold buffers sit on scan inputs, because the chains were stitched
-  by location before the tree and neighbours in a chain can hang on different gates.
-- The route stage's repair margin (36 ps) was not raised. The estimate record finds no bias in
-  the layer RC but a tail of up to 78 ps on long many-load nets, and closure rests on the ECO's
-  repair on extracted parasitics.
+- No single `make signoff` has run end to end from a clean checkout on the scripts of E6. A clean
+  clone of commit 2f759e9 ran `make signoff` through its ECO stage and was stopped when that
+  commit's ECO was superseded. It showed that placement is not bit-exact between runs: its
+  placement's wire length after mirror optimization differed from the working folder's by
+  0.2 um, and detailed routing then diverged.
+- The 960 MHz revision has no finished signoff run, so it is not signed off, its views are not
+  yet checked, and release 1.0 is not made.
+- The integration notes give the 960 MHz revision's power and IR drop only once its signoff run
+  has finished.
+- The base ECO stage routes incrementally since run E5, while its first round in E3 and E4
+  routed the whole block. The SRAMs still arrive about 38 ps ahead of the registers' mean at SS
+  (within the skew target), and most hold buffers sit on scan inputs because the chains are
+  stitched before the tree.
 - signoff searches no crossing in `shift` mode, so the entry for the reset pins in that mode is
   listed with its reason and not verified.
-- The 960 MHz revision is not built. Its configuration (`signoff/ssa_960.toml`, which
-  validates), the ECO rounds in `eco/`, their make rules in `flow/eco960.mk` (not yet included
-  by the Makefile), the changed-instance count (`scripts/count_changes.py`) and the check of
-  macros and supply shapes (`scripts/check_eco_layout.py`) are committed with the tests in
-  `tests/eco_count/`, which show both checks failing on bad input. Round 1 was run on a copy of
-  the layout of R3 only (setup at 1,041.7 ps from -57.6 to -4.8 ps with 38 cells changed, 0.06%,
-  hold at FF -20.3 ps after the router's fallback to a full reroute). No round has run on the
-  layout of E3, and `signoff run signoff/ssa_960.toml` has not been run.
