@@ -41,8 +41,33 @@ Against the frozen database, ``scripts/count_changes.py`` counts 7 of 64,645 cel
 removed. The SLVT share is 6.6% (4,262 cells). ``scripts/check_eco_layout.py`` finds the 13
 macros and 184,260 supply shapes on 19 layers unchanged.
 
-The signoff run on the 960 MHz database (``signoff run signoff/ssa_960.toml``) and its views had
-not finished when this record was committed.
+Sign-off run SV1 (``signoff run signoff/ssa_960.toml`` on the database of V3, with its views
+made by ``flow/views.mk`` at 1,041.7 ps) passed ``frozen`` (10 of 10), ``equiv``, ``lvs``,
+``slack`` (42 of 42), ``electrical``, ``clocks``, ``macros``, ``sdc`` and ``bench`` among
+others. It failed ``power`` on one item::
+
+   fail period/clk_core: the workload test=workload runs clk_core at 1.078 ns, and the mode
+        func signs it off at 1.0417 ns; pass the bench that period in power.workload
+
+The configuration now names the workload with ``+period_ns=1.0417``, and run SV2 of ``power``
+alone passes (84.8 mW, 72.3 mW in the SRAMs). A full run on the corrected configuration has not
+been made. The project's own checks of the revision (``make own-checks-960``) all pass.
+
+.. list-table:: Slack in SV1, ``func`` at 1,041.7 ps
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - +12.6 ps
+     - +15.5 ps
+   * - TT
+     - +173.3 ps
+     - +12.0 ps
+   * - FF
+     - +257.6 ps
+     - +5.9 ps
 
 A trial of the same rounds on the layout of E5 (the third closure attempt of the 928 MHz
 revision) gave -11.5 ps, TNS -33.5 ps, on 5 endpoints before round 1, and the same 4 swaps and 3

@@ -331,3 +331,13 @@ Run table
      - 0 router markers (V1)
      - 7 cells changed (0.01%)
      - ``eco_960.rst``
+   * - SV1, SV2
+     - e826f01, layout of V3
+     - full signoff run of ssa_960 (SV1), power alone on the corrected configuration (SV2)
+     - +12.6 ps at 1,041.7 ps
+     - 0
+     - +5.9 ps FF, +15.5 ps SS
+     - 0
+     - LVS passes
+     - 84.8 mW on the workload
+     - ``eco_960.rst``

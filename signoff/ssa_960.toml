@@ -17,6 +17,10 @@ vars = { CLK_CORE_PERIOD = "1041.7" }
 name = "shift"
 sdc = ["constraints/ssa_shift.sdc"]
 
+# the workload's activity at the revision's own clock
+[power]
+workload = "test=workload +period_ns=1.0417"
+
 [frozen]
 start = "build/ssa/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]

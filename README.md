@@ -29,7 +29,12 @@ from a clean checkout on these scripts.
 **The 960 MHz revision is not signed off yet.** Its three ECO rounds ran on the frozen layout of
 E6 (runs V1 to V3, [record](runs/eco_960.rst)): round 1 closed setup at 1,041.7 ps from -10.5 ps
 with 4 threshold swaps and 3 resized cells, 7 of 64,645 instances (0.01%), and rounds 2 and 3
-found nothing to change. Its signoff run had not finished when these figures were committed.
+found nothing to change. Its first signoff run, SV1, passed slack (42 of 42 items: setup +12.6 ps
+at SS, hold +5.9 ps at FF), electrical, clocks, LVS, equivalence, the frozen items and the
+project's own checks of the revision, and failed `power` on one item: its configuration ran the
+workload at the 928 MHz period. The configuration now passes the workload at 1.0417 ns, and a
+run of `power` alone (SV2) passes, 84.8 mW. A full run on the corrected configuration has not
+been made, so the revision is not signed off.
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
@@ -49,15 +54,15 @@ the synthesized area (24,762.3 um2 of cells and macros) at an aspect of 1.604.
 | Changed instances against the frozen database | at most 4% | | | 7 (0.01%): 3 resized, 4 threshold swaps | `scripts/count_changes.py` on V3 |
 | Starting utilization, aspect | 52%, 1:1.6 | 52.0%, 1.604 | R3 | unchanged | |
 | M7 reservation | at least a third of the tracks, no block shape | 900 of 2,693 tracks in six bands, no wire in them | `make check-final` on E6 | supply shapes and macros unchanged (`scripts/check_eco_layout.py`) | |
-| Setup slack at SS, extracted | not negative | +25.4 ps (+191.3 ps at TT, +275.8 ps at FF) | SO5 | not yet judged by signoff |  |
-| Hold slack at SS and FF, extracted | not negative | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SO5 | not yet judged by signoff |  |
-| Slew, capacitance, fanout | within the kit's limits | pass (`electrical` 13 of 13) | SO5 | not yet judged by signoff |  |
-| Routing and DRC | no violation | 0 router markers, 0 DRC violations, LVS passes | SO5 | not yet judged by signoff |  |
-| Clock-pin slew at TT | at most 60 ps | within 60 ps (`clocks` 16 of 16) | SO5 | not yet judged by signoff |  |
+| Setup slack at SS, extracted | not negative | +25.4 ps (+191.3 ps at TT, +275.8 ps at FF) | SO5 | +12.6 ps (+173.3 ps at TT, +257.6 ps at FF) | SV1 |
+| Hold slack at SS and FF, extracted | not negative | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SO5 | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SV1 |
+| Slew, capacitance, fanout | within the kit's limits | pass (`electrical` 13 of 13) | SO5 | pass (`electrical` 13 of 13) | SV1 |
+| Routing and DRC | no violation | 0 router markers, 0 DRC violations, LVS passes | SO5 | LVS passes; routing and DRC not yet judged | SV1 |
+| Clock-pin slew at TT | at most 60 ps | within 60 ps (`clocks` 16 of 16) | SO5 | within 60 ps (`clocks` 16 of 16) | SV1 |
 | Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 93.1, 73.9 and 65.0 ps at SS, TT and FF; latest insertion 431.3 ps at SS | `make clock-tree` on E6 | same tree (no clock cell or clock wire changed) | |
 | SLVT share | at most 25% | 6.6% of cells | `make slvt` on E6 | 6.6% | `scripts/check_slvt.py` on V3 |
-| Static IR drop | at most 2% per rail | 0.54% (3.78 mV), with the SRAM power the specification assigns | SO5 | not yet judged by signoff |  |
-| Power on the workload | (reported) | 83.3 mW at 928 MHz, 71.2 mW of it in the SRAMs | SO5 | not yet judged by signoff |  |
+| Static IR drop | at most 2% per rail | 0.54% (3.78 mV), with the SRAM power the specification assigns | SO5 | not yet judged | |
+| Power on the workload | (reported) | 83.3 mW at 928 MHz, 71.2 mW of it in the SRAMs | SO5 | 84.8 mW at 960 MHz, 72.3 mW of it in the SRAMs | SV2 (`--only power`) |
 
 Run records are in [runs/](runs/runs.rst). Figures that involve the SRAMs rest on their
 typical-only timing view and are estimates. The integration notes for both revisions are in
@@ -120,10 +125,9 @@ shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
   commit's ECO was superseded. It showed that placement is not bit-exact between runs: its
   placement's wire length after mirror optimization differed from the working folder's by
   0.2 um, and detailed routing then diverged.
-- The 960 MHz revision has no finished signoff run, so it is not signed off, its views are not
-  yet checked, and release 1.0 is not made.
-- The integration notes give the 960 MHz revision's power and IR drop only once its signoff run
-  has finished.
+- The 960 MHz revision is not signed off: its full signoff run on the corrected configuration
+  has not been made (see Status). Release 1.0 (`signoff run --release` on both configurations
+  from one commit) is not made.
 - The base ECO stage routes incrementally since run E5, while its first round in E3 and E4
   routed the whole block. The SRAMs still arrive about 38 ps ahead of the registers' mean at SS
   (within the skew target), and most hold buffers sit on scan inputs because the chains are
