@@ -44,7 +44,9 @@ macros and 184,260 supply shapes on 19 layers unchanged.
 Sign-off run SV1 (``signoff run signoff/ssa_960.toml`` on the database of V3, with its views
 made by ``flow/views.mk`` at 1,041.7 ps) passed ``frozen`` (10 of 10), ``equiv``, ``lvs``,
 ``slack`` (42 of 42), ``electrical``, ``clocks``, ``macros``, ``sdc`` and ``bench`` among
-others. It failed ``power`` on one item::
+others, 27 checks in all, and ended SIGNOFF FAIL. It failed ``power`` on one item, ``ir``,
+which needs the workload's power, and ``record``, since ``runs/signoff.csv`` has no row for
+``ssa_960`` before a run with ``--record``::
 
    fail period/clk_core: the workload test=workload runs clk_core at 1.078 ns, and the mode
         func signs it off at 1.0417 ns; pass the bench that period in power.workload

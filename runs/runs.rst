@@ -333,7 +333,8 @@ Run table
      - ``eco_960.rst``
    * - SV1, SV2
      - e826f01, layout of V3
-     - full signoff run of ssa_960 (SV1), power alone on the corrected configuration (SV2)
+     - full signoff run of ssa_960, SIGNOFF FAIL with 27 passed (SV1: power, ir, record);
+       power alone on the corrected configuration passes (SV2)
      - +12.6 ps at 1,041.7 ps
      - 0
      - +5.9 ps FF, +15.5 ps SS

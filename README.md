@@ -29,10 +29,12 @@ from a clean checkout on these scripts.
 **The 960 MHz revision is not signed off yet.** Its three ECO rounds ran on the frozen layout of
 E6 (runs V1 to V3, [record](runs/eco_960.rst)): round 1 closed setup at 1,041.7 ps from -10.5 ps
 with 4 threshold swaps and 3 resized cells, 7 of 64,645 instances (0.01%), and rounds 2 and 3
-found nothing to change. Its first signoff run, SV1, passed slack (42 of 42 items: setup +12.6 ps
-at SS, hold +5.9 ps at FF), electrical, clocks, LVS, equivalence, the frozen items and the
-project's own checks of the revision, and failed `power` on one item: its configuration ran the
-workload at the 928 MHz period. The configuration now passes the workload at 1.0417 ns, and a
+found nothing to change. Its first signoff run, SV1, ended SIGNOFF FAIL with 27 checks passed,
+among them slack (42 of 42 items: setup +12.6 ps at SS, hold +5.9 ps at FF), electrical, clocks,
+DRC, LVS, routing, equivalence, gate-level simulation, mutants and the frozen items, and the
+project's own checks of the revision pass. It failed `power` and `ir` because its configuration
+ran the workload at the 928 MHz period, and `record` because `runs/signoff.csv` has no row for
+`ssa_960` yet. The configuration now passes the workload at 1.0417 ns, and a
 run of `power` alone (SV2) passes, 84.8 mW. A full run on the corrected configuration has not
 been made, so the revision is not signed off.
 
@@ -57,11 +59,11 @@ the synthesized area (24,762.3 um2 of cells and macros) at an aspect of 1.604.
 | Setup slack at SS, extracted | not negative | +25.4 ps (+191.3 ps at TT, +275.8 ps at FF) | SO5 | +12.6 ps (+173.3 ps at TT, +257.6 ps at FF) | SV1 |
 | Hold slack at SS and FF, extracted | not negative | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SO5 | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SV1 |
 | Slew, capacitance, fanout | within the kit's limits | pass (`electrical` 13 of 13) | SO5 | pass (`electrical` 13 of 13) | SV1 |
-| Routing and DRC | no violation | 0 router markers, 0 DRC violations, LVS passes | SO5 | LVS passes; routing and DRC not yet judged | SV1 |
+| Routing and DRC | no violation | 0 router markers, 0 DRC violations, LVS passes | SO5 | routing, DRC and LVS pass | SV1 |
 | Clock-pin slew at TT | at most 60 ps | within 60 ps (`clocks` 16 of 16) | SO5 | within 60 ps (`clocks` 16 of 16) | SV1 |
 | Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 93.1, 73.9 and 65.0 ps at SS, TT and FF; latest insertion 431.3 ps at SS | `make clock-tree` on E6 | same tree (no clock cell or clock wire changed) | |
 | SLVT share | at most 25% | 6.6% of cells | `make slvt` on E6 | 6.6% | `scripts/check_slvt.py` on V3 |
-| Static IR drop | at most 2% per rail | 0.54% (3.78 mV), with the SRAM power the specification assigns | SO5 | not yet judged | |
+| Static IR drop | at most 2% per rail | 0.54% (3.78 mV), with the SRAM power the specification assigns | SO5 | not judged (the workload ran at the wrong period in SV1) | SV1 |
 | Power on the workload | (reported) | 83.3 mW at 928 MHz, 71.2 mW of it in the SRAMs | SO5 | 84.8 mW at 960 MHz, 72.3 mW of it in the SRAMs | SV2 (`--only power`) |
 
 Run records are in [runs/](runs/runs.rst). Figures that involve the SRAMs rest on their
