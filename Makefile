@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 BUILD_DIR := build/ssa
 SIGNOFF_OUT := build/signoff
+# extra flags of the full signoff runs, for example --record or --release
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
 .PHONY: all test test-steps model cases unit four-state scan-shift function early check-floorplan-test synth signoff clean \
@@ -68,9 +70,9 @@ check-floorplan-test: $(BUILD_DIR)/4_place.odb
 # printed at the end, and any failure fails the target.
 signoff: final views revision-960
 	@base=pass; late=pass; \
-	signoff run signoff/ssa.toml --out $(SIGNOFF_OUT)/ssa -j 8 || base=fail; \
+	signoff run signoff/ssa.toml --out $(SIGNOFF_OUT)/ssa -j 8 $(SIGNOFF_FLAGS) || base=fail; \
 	$(MAKE) --no-print-directory own-checks || base=fail; \
-	signoff run signoff/ssa_960.toml --out $(SIGNOFF_OUT)/ssa_960 -j 8 || late=fail; \
+	signoff run signoff/ssa_960.toml --out $(SIGNOFF_OUT)/ssa_960 -j 8 $(SIGNOFF_FLAGS) || late=fail; \
 	$(MAKE) --no-print-directory own-checks-960 || late=fail; \
 	echo "928 MHz revision (build/ssa): signoff and own checks $$base"; \
 	echo "960 MHz revision (build/ssa960): signoff and own checks $$late"; \
@@ -87,13 +89,13 @@ revision-960: $(ECO960_DIR)/6_final.gds
 
 signoff-base: final views
 	@status=0; \
-	signoff run signoff/ssa.toml --out $(SIGNOFF_OUT)/ssa -j 8 || status=1; \
+	signoff run signoff/ssa.toml --out $(SIGNOFF_OUT)/ssa -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-960: revision-960
 	@status=0; \
-	signoff run signoff/ssa_960.toml --out $(SIGNOFF_OUT)/ssa_960 -j 8 || status=1; \
+	signoff run signoff/ssa_960.toml --out $(SIGNOFF_OUT)/ssa_960 -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-960 || status=1; \
 	exit $$status
 

@@ -104,6 +104,7 @@ pytest runs the model's tests.
     make revision-960  # the 960 MHz ECO rounds, final stage and views in build/ssa960
     make signoff       # both revisions, both signoff runs and every own check
     make signoff-base  # the 928 MHz revision alone
+    make signoff SIGNOFF_FLAGS="--release --record"   # the release runs, recording runs/signoff.csv
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
 changes. `make test` took 29 minutes in CI on 15 cores (`.ci/run` runs its
