@@ -13,9 +13,8 @@ State of the revisions
 
 The 928 MHz revision is signed off: run SO5 on the layout of E6 ends SIGNOFF PASS, and every
 one of the project's own checks passes on it. The 960 MHz revision is made by three ECO rounds
-on that layout, which changed 7 instances (0.01%). Its signoff run SV1 passed timing,
-electrical, clocks and LVS at 1,041.7 ps, but the revision is not yet signed off, because no
-full run on its corrected power configuration has been made.
+on that layout, which changed 7 instances (0.01%). It is signed off too: its full signoff run
+SV3 ends SIGNOFF PASS at 1,041.7 ps, and the project's own checks pass on its layout.
 
 Pins
 ----
@@ -70,7 +69,7 @@ Power on the specification's sustained workload, as the signoff run estimates it
 83.3 mW at 928 MHz (run SO5), 71.2 mW of it in the SRAMs, whose figure rests on their
 typical-only views. The block's own static IR drop is 0.54% (3.78 mV) in that run, taking 3 mW
 for each ``fakeram_256x128`` and 1 mW for the table. At 960 MHz the workload takes 84.8 mW, 72.3 mW of it in
-the SRAMs (run SV2, the power check alone). Its IR drop has not yet been judged.
+the SRAMs, and the static IR drop is 0.56% (3.91 mV) on VDD and 0.37% (2.6 mV) on VSS (run SV3).
 
 Clocks
 ------
@@ -232,7 +231,5 @@ Databases, scripts and run records
 Open items
 ----------
 
-* The 960 MHz revision has no full signoff run on its corrected configuration, and release 1.0
-  is not made.
 * No single ``make signoff`` has run from a clean checkout on the scripts of E6.
 * Figures that involve the SRAMs are estimates, since their views are typical only.

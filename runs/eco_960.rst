@@ -52,10 +52,18 @@ which needs the workload's power, and ``record``, since ``runs/signoff.csv`` has
         func signs it off at 1.0417 ns; pass the bench that period in power.workload
 
 The configuration now names the workload with ``+period_ns=1.0417``, and run SV2 of ``power``
-alone passes (84.8 mW, 72.3 mW in the SRAMs). A full run on the corrected configuration has not
-been made. The project's own checks of the revision (``make own-checks-960``) all pass.
+alone passes (84.8 mW, 72.3 mW in the SRAMs). The project's own checks of the revision
+(``make own-checks-960``) all pass.
 
-.. list-table:: Slack in SV1, ``func`` at 1,041.7 ps
+Run SV3, the full run of ``signoff run signoff/ssa_960.toml --record`` from commit 2422cd1 on the
+same database, ends ``SIGNOFF PASS ssa_960: 29 passed`` (not applicable: antenna, rebuilt,
+levels, faults, record). Its slack is that of SV1 (table below). ``power`` gives 84.77 mW on the
+workload at 1.0417 ns (72.30 mW in the SRAMs, 7.85 mW in the clock network, 1.77 mW of leakage),
+and ``ir`` gives a static drop of 0.558% (3.91 mV, at a clock buffer) on VDD and 0.372% (2.6 mV,
+at an output queue SRAM) on VSS, against 2%. Its figures are the ``ssa_960`` rows of
+``runs/signoff.csv``.
+
+.. list-table:: Slack in SV1 and SV3, ``func`` at 1,041.7 ps
    :header-rows: 1
 
    * - Corner

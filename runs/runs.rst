@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` holds the main
-figures of the last full signoff run and is written by ``signoff run --record``. Timing is at SS (0.63 V,
+figures of the last full signoff run of each configuration and is written by ``signoff run --record``. Timing is at SS (0.63 V,
 100 C) with 5% OCV and the specification's uncertainty. Placement-stage timing uses ideal clocks
 and estimated parasitics.
 
@@ -341,4 +341,14 @@ Run table
      - 0
      - LVS passes
      - 84.8 mW on the workload
+     - ``eco_960.rst``
+   * - SV3
+     - 2422cd1, layout of V3
+     - full signoff run of ssa_960 with ``--record``, SIGNOFF PASS, 29 passed
+     - +12.6 ps at 1,041.7 ps
+     - 0
+     - +5.9 ps FF, +15.5 ps SS
+     - 0
+     - 0 DRC violations, LVS passes
+     - 84.8 mW, IR drop 0.56%
      - ``eco_960.rst``

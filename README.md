@@ -5,7 +5,7 @@ chip. It cuts the figures of a segment into shots that each lie in one sub-field
 2,048 shots by sub-field through a sorting network and an eight-way merge tree over two SRAM sort
 buffers, and sends them to the deflection sequencer in an order in which consecutive sub-fields do
 not touch wherever the segment allows. It is one hardened block, `ssa`, in ASAP7 with 13 SRAM
-macros and about 67,000 placed cells, clocked at 928 MHz with a 100 MHz register port. A second
+macros and 64,645 placed cells (taps and fill aside), clocked at 928 MHz with a 100 MHz register port. A second
 revision runs at 960 MHz and is made from the first by timing ECO rounds on its routed database.
 
 <img src="runs/routed.png" width="260" alt="routed layout of ssa">
@@ -26,17 +26,16 @@ in the working build folder (the ECO stage went through four attempts; see
 [the closure record](runs/closure_928.rst)). No single `make signoff` has yet run end to end
 from a clean checkout on these scripts.
 
-**The 960 MHz revision is not signed off yet.** Its three ECO rounds ran on the frozen layout of
-E6 (runs V1 to V3, [record](runs/eco_960.rst)): round 1 closed setup at 1,041.7 ps from -10.5 ps
+**The 960 MHz revision is signed off.** Its three ECO rounds ran on the frozen layout of E6
+(runs V1 to V3, [record](runs/eco_960.rst)): round 1 closed setup at 1,041.7 ps from -10.5 ps
 with 4 threshold swaps and 3 resized cells, 7 of 64,645 instances (0.01%), and rounds 2 and 3
-found nothing to change. Its first signoff run, SV1, ended SIGNOFF FAIL with 27 checks passed,
-among them slack (42 of 42 items: setup +12.6 ps at SS, hold +5.9 ps at FF), electrical, clocks,
-DRC, LVS, routing, equivalence, gate-level simulation, mutants and the frozen items, and the
-project's own checks of the revision pass. It failed `power` and `ir` because its configuration
-ran the workload at the 928 MHz period, and `record` because `runs/signoff.csv` has no row for
-`ssa_960` yet. The configuration now passes the workload at 1.0417 ns, and a
-run of `power` alone (SV2) passes, 84.8 mW. A full run on the corrected configuration has not
-been made, so the revision is not signed off.
+found nothing to change. Run SV3, the full signoff run of `signoff/ssa_960.toml` on the layout of
+V3 with `--record`, ends **SIGNOFF PASS** with 29 checks passed (the frozen items, equivalence
+with the frozen RTL, timing in `func` and `shift`, electrical, clocks, power, IR drop, DRC and LVS
+among them), and the project's own checks of the revision (`make own-checks-960`) pass. SV3 ran
+from commit 2422cd1; `runs/signoff.csv` holds its figures as the `ssa_960` rows. The first full
+run, SV1, had failed `power` and `ir` because its configuration ran the workload at the 928 MHz
+period, and `record`, for which no row existed yet.
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
@@ -56,15 +55,15 @@ the synthesized area (24,762.3 um2 of cells and macros) at an aspect of 1.604.
 | Changed instances against the frozen database | at most 4% | | | 7 (0.01%): 3 resized, 4 threshold swaps | `scripts/count_changes.py` on V3 |
 | Starting utilization, aspect | 52%, 1:1.6 | 52.0%, 1.604 | R3 | unchanged | |
 | M7 reservation | at least a third of the tracks, no block shape | 900 of 2,693 tracks in six bands, no wire in them | `make check-final` on E6 | supply shapes and macros unchanged (`scripts/check_eco_layout.py`) | |
-| Setup slack at SS, extracted | not negative | +25.4 ps (+191.3 ps at TT, +275.8 ps at FF) | SO5 | +12.6 ps (+173.3 ps at TT, +257.6 ps at FF) | SV1 |
-| Hold slack at SS and FF, extracted | not negative | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SO5 | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SV1 |
-| Slew, capacitance, fanout | within the kit's limits | pass (`electrical` 13 of 13) | SO5 | pass (`electrical` 13 of 13) | SV1 |
-| Routing and DRC | no violation | 0 router markers, 0 DRC violations, LVS passes | SO5 | routing, DRC and LVS pass | SV1 |
-| Clock-pin slew at TT | at most 60 ps | within 60 ps (`clocks` 16 of 16) | SO5 | within 60 ps (`clocks` 16 of 16) | SV1 |
+| Setup slack at SS, extracted | not negative | +25.4 ps (+191.3 ps at TT, +275.8 ps at FF) | SO5 | +12.6 ps (+173.3 ps at TT, +257.6 ps at FF) | SV3 |
+| Hold slack at SS and FF, extracted | not negative | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SO5 | +15.5 ps at SS, +5.9 ps at FF (+12.0 ps at TT), both modes | SV3 |
+| Slew, capacitance, fanout | within the kit's limits | pass (`electrical` 13 of 13) | SO5 | pass (`electrical` 13 of 13) | SV3 |
+| Routing and DRC | no violation | 0 router markers, 0 DRC violations, LVS passes | SO5 | routing, DRC and LVS pass | SV3 |
+| Clock-pin slew at TT | at most 60 ps | within 60 ps (`clocks` 16 of 16) | SO5 | within 60 ps (`clocks` 16 of 16) | SV3 |
 | Clock skew and insertion, extracted | at most 108 ps and 540 ps | `clk_core` skew 93.1, 73.9 and 65.0 ps at SS, TT and FF; latest insertion 431.3 ps at SS | `make clock-tree` on E6 | same tree (no clock cell or clock wire changed) | |
 | SLVT share | at most 25% | 6.6% of cells | `make slvt` on E6 | 6.6% | `scripts/check_slvt.py` on V3 |
-| Static IR drop | at most 2% per rail | 0.54% (3.78 mV), with the SRAM power the specification assigns | SO5 | not judged (the workload ran at the wrong period in SV1) | SV1 |
-| Power on the workload | (reported) | 83.3 mW at 928 MHz, 71.2 mW of it in the SRAMs | SO5 | 84.8 mW at 960 MHz, 72.3 mW of it in the SRAMs | SV2 (`--only power`) |
+| Static IR drop | at most 2% per rail | 0.54% (3.78 mV), with the SRAM power the specification assigns | SO5 | 0.56% (3.91 mV) on VDD, 0.37% on VSS | SV3 |
+| Power on the workload | (reported) | 83.3 mW at 928 MHz, 71.2 mW of it in the SRAMs | SO5 | 84.8 mW at 960 MHz, 72.3 mW of it in the SRAMs | SV3 |
 
 Run records are in [runs/](runs/runs.rst). Figures that involve the SRAMs rest on their
 typical-only timing view and are estimates. The integration notes for both revisions are in
@@ -104,10 +103,11 @@ pytest runs the model's tests.
     make revision-960  # the 960 MHz ECO rounds, final stage and views in build/ssa960
     make signoff       # both revisions, both signoff runs and every own check
     make signoff-base  # the 928 MHz revision alone
-    make signoff SIGNOFF_FLAGS="--release --record"   # the release runs, recording runs/signoff.csv
+    make signoff SIGNOFF_FLAGS=--record    # the same, writing the figures into runs/signoff.csv
+    make signoff SIGNOFF_FLAGS=--release   # the release runs (they compare with the record)
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
-changes. `make test` took 29 minutes in CI on 15 cores (`.ci/run` runs its
+changes. `make test` took 28 minutes in CI on 15 cores at commit 2422cd1 (`.ci/run` runs its
 steps side by side; the placement chain bounds it). From placement, the 928 MHz revision took
 about three hours in runs C4, R5 and E6 beside other runs, most of it in detailed routing (about
 an hour in the route stage, 40 minutes in the ECO stage) and the signoff run (about 50 minutes).
@@ -128,9 +128,7 @@ shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
   commit's ECO was superseded. It showed that placement is not bit-exact between runs: its
   placement's wire length after mirror optimization differed from the working folder's by
   0.2 um, and detailed routing then diverged.
-- The 960 MHz revision is not signed off: its full signoff run on the corrected configuration
-  has not been made (see Status). Release 1.0 (`signoff run --release` on both configurations
-  from one commit) is not made.
+- Release 1.0 (`signoff run --release` on both configurations from one commit) is not made yet.
 - The base ECO stage routes incrementally since run E5, while its first round in E3 and E4
   routed the whole block. The SRAMs still arrive about 38 ps ahead of the registers' mean at SS
   (within the skew target), and most hold buffers sit on scan inputs because the chains are
