@@ -14,7 +14,9 @@ State of the revisions
 The 928 MHz revision is signed off: run SO5 on the layout of E6 ends SIGNOFF PASS, and every
 one of the project's own checks passes on it. The 960 MHz revision is made by three ECO rounds
 on that layout, which changed 7 instances (0.01%). It is signed off too: its full signoff run
-SV3 ends SIGNOFF PASS at 1,041.7 ps, and the project's own checks pass on its layout.
+SV3 ends SIGNOFF PASS at 1,041.7 ps, and the project's own checks pass on its layout. Release
+1.0 is commit fbc2e63, from which ``signoff run --release`` passed on both revisions (runs RL1
+and RL2).
 
 Pins
 ----
@@ -198,6 +200,11 @@ The timing models are written from the block's SDC without its input driving cel
 model would otherwise count the clock pin's driver into every arc. They include the block's 5%
 derates and its clock uncertainty, so the top level should not apply its own derate to the
 block's arcs again.
+
+The block's worst hold slack is +5.9 ps at FF, in both modes and both revisions (runs SO5 and
+SV3), on an internal path. Its paths inside the block are not in the timing models, so a top
+level that times the block flat, with its own clock arrival and parasitics, has little hold
+margin inside the block and should run that check at FF rather than rely on the models.
 
 Databases, scripts and run records
 ----------------------------------

@@ -352,3 +352,13 @@ Run table
      - 0 DRC violations, LVS passes
      - 84.8 mW, IR drop 0.56%
      - ``eco_960.rst``
+   * - RL1, RL2
+     - fbc2e63 (release 1.0), layouts of E6 and V3
+     - ``signoff run --release`` on ssa and ssa_960, SIGNOFF PASS, 29 and 30 passed
+     - +25.4 ps, +12.6 ps
+     - 0
+     - +5.9 ps FF
+     - 0
+     - 0 DRC violations, LVS passes
+     - 83.3 mW, 84.8 mW
+     - ``release_1.0.rst``

@@ -37,6 +37,11 @@ from commit 2422cd1; `runs/signoff.csv` holds its figures as the `ssa_960` rows.
 run, SV1, had failed `power` and `ir` because its configuration ran the workload at the 928 MHz
 period, and `record`, for which no row existed yet.
 
+**Release 1.0 is commit fbc2e63**, with both revisions signed off. From that commit,
+`signoff run --release` ended SIGNOFF PASS on both configurations with nothing open: run RL1 on
+the 928 MHz layout of E6 (29 passed) and run RL2 on the 960 MHz layout of V3 (30 passed), each
+within the recorded figures ([record](runs/release_1.0.rst)).
+
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
 the synthesized area (24,762.3 um2 of cells and macros) at an aspect of 1.604.
@@ -128,7 +133,6 @@ shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
   commit's ECO was superseded. It showed that placement is not bit-exact between runs: its
   placement's wire length after mirror optimization differed from the working folder's by
   0.2 um, and detailed routing then diverged.
-- Release 1.0 (`signoff run --release` on both configurations from one commit) is not made yet.
 - The base ECO stage routes incrementally since run E5, while its first round in E3 and E4
   routed the whole block. The SRAMs still arrive about 38 ps ahead of the registers' mean at SS
   (within the skew target), and most hold buffers sit on scan inputs because the chains are
