@@ -61,3 +61,16 @@ Notes that both runs printed, which say what the checks left out or estimated:
   are not compared.
 * ``crossings``: the ``shift`` mode only shifts the scan chains and was not searched, and the
   entry for ``rst_core_n`` is listed with its reason and not verified.
+
+Further draws of DRC windows
+----------------------------
+
+Since ``drc`` checks a fifth of the die's windows, it ran again after the release with other
+draws (``signoff run --only drc --seed N``, each into its own folder), on the same layouts:
+
+* seed 2 on the 928 MHz layout of E6: PASS, 0 violations on 105 windows (114,843 markers in 16
+  stock rules not judged);
+* seed 3 on the 960 MHz layout of V3: PASS, 0 violations on 105 windows (115,425 markers in 15
+  stock rules not judged).
+
+Draws may overlap, and the union of the windows checked is not counted.

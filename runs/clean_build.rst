@@ -1,0 +1,85 @@
+Clean-checkout build CB1
+========================
+
+Run CB1 is one ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 2422cd1 with an
+empty build folder (a link to an empty cache folder), on this machine beside other runs. The
+flow scripts of 2422cd1 are those of E6 and of release 1.0 (fbc2e63): the commits between them
+change only the Makefile's ``SIGNOFF_FLAGS``, records and documents. Nothing was run by hand.
+
+Stages
+------
+
+.. list-table:: Stage end times of CB1 (UTC, 26 and 27 December, started 23:04)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+   * - Synthesis, floorplan, power grid
+     - 23:10
+   * - Placement with scan
+     - 23:26
+   * - Clock tree
+     - 23:39
+   * - Routing (detailed route about 70 minutes on 8 threads)
+     - 01:03
+   * - ECO stage on the extraction (incremental route 25 minutes)
+     - 01:45
+   * - Final stage and the views of the 928 MHz revision
+     - 01:56
+   * - 960 MHz rounds 1 to 3, final stage and views
+     - 02:54
+   * - Signoff run of ``ssa`` (``--record``)
+     - about 03:42
+   * - Own checks of the 928 MHz revision
+     - about 03:58
+
+Placement is not bit-exact between runs (see the README's open items), so CB1's layout differs
+a little from E6 from placement on. Its global-route estimate after routing was +35.9 ps (R5:
++36.9 ps), and +34.9 ps after the ECO stage, which routed 949 nets again with 0 violations
+(E6: 917 nets).
+
+928 MHz revision
+----------------
+
+``signoff run signoff/ssa.toml --record`` on CB1's layout ends ``SIGNOFF PASS ssa: 28 passed``
+(not applicable: frozen, antenna, rebuilt, levels, faults, record), and ``make own-checks``
+passes every check (four-state, check-final, slvt, clock-tree, scan-shift-final, check-views,
+check-tests).
+
+.. list-table:: CB1 against SO5 (layout of E6), 928 MHz
+   :header-rows: 1
+
+   * - Figure
+     - CB1
+     - SO5
+   * - Setup slack SS / TT / FF
+     - +12.2 / +191.7 / +274.2 ps
+     - +25.4 / +191.3 / +275.8 ps
+   * - Hold slack SS / TT / FF (both modes)
+     - +16.9 / +11.1 / +5.2 ps
+     - +15.5 / +12.0 / +5.9 ps
+   * - Placed cells, taps and fill aside
+     - 64,668
+     - 64,645
+   * - SLVT share
+     - 6.6% (4,262 cells)
+     - 6.6%
+   * - ``clk_core`` skew SS / TT / FF
+     - 92.9 / 77.0 / 68.2 ps
+     - 93.1 / 73.9 / 65.0 ps
+   * - ``clk_core`` latest insertion at SS
+     - 429.2 ps
+     - 431.3 ps
+   * - Power on the workload (TT)
+     - 83.28 mW (71.17 mW in the SRAMs)
+     - 83.27 mW (71.2 mW)
+   * - Static IR drop VDD / VSS
+     - 0.53% (3.69 mV) / 0.37%
+     - 0.54% (3.78 mV)
+   * - Wire length
+     - 702,840 um
+     - 703,045 um
+
+The worst setup path at SS is the same one in both (``u_sort8.stage_2`` to ``fill_data`` in
+the sorting network), 13.2 ps slower in CB1. Every scan chain shifts through its 88 to 777 flops
+in ``scan-shift-final``.
