@@ -238,5 +238,7 @@ Databases, scripts and run records
 Open items
 ----------
 
-* No single ``make signoff`` has run from a clean checkout on the scripts of E6.
+* Placement is not bit-exact between runs, so a rebuild by ``make signoff`` (run CB1) gives a
+  slightly different layout from the release databases E6 and V3, also signed off (setup at SS
+  +12.2 ps against +25.4 ps at 928 MHz).
 * Figures that involve the SRAMs are estimates, since their views are typical only.

@@ -32,6 +32,15 @@ Stages
      - about 03:42
    * - Own checks of the 928 MHz revision
      - about 03:58
+   * - Signoff run of ``ssa_960`` (``--record``)
+     - about 04:47
+   * - Own checks of the 960 MHz revision; ``make signoff`` exits 0
+     - 04:51
+
+The whole run took 5 h 47 min. It ended with::
+
+   928 MHz revision (build/ssa): signoff and own checks pass
+   960 MHz revision (build/ssa960): signoff and own checks pass
 
 Placement is not bit-exact between runs (see the README's open items), so CB1's layout differs
 a little from E6 from placement on. Its global-route estimate after routing was +35.9 ps (R5:
@@ -83,3 +92,54 @@ check-tests).
 The worst setup path at SS is the same one in both (``u_sort8.stage_2`` to ``fill_data`` in
 the sorting network), 13.2 ps slower in CB1. Every scan chain shifts through its 88 to 777 flops
 in ``scan-shift-final``.
+
+960 MHz revision
+----------------
+
+On CB1's frozen layout, the extracted setup slack at 1,041.7 ps before round 1 was -23.7 ps,
+TNS -42.2 ps, on 6 endpoints (E6: -10.5 ps, -28.4 ps, 5). Round 1's repair reported 34 resized
+instances (2 sized up, 32 threshold swaps), routed 9 nets again, and left no failing endpoint;
+rounds 2 and 3 changed nothing. Against CB1's frozen database ``scripts/count_changes.py`` counts
+33 of 64,668 cells changed (0.05%): 31 flavor swaps and 2 resized, none added or removed. ``signoff run signoff/ssa_960.toml --record`` then ended ``SIGNOFF PASS
+ssa_960: 29 passed`` (not applicable: antenna, rebuilt, levels, faults, record), with ``frozen``
+10 of 10 (ports, pins, pin order, outline, logic, clock tree and the V7 to M9 supply layers
+unchanged). ``make own-checks-960`` passed: check-final, slvt, clock-tree and scan-shift-final on
+the 960 MHz layout, check-views, the change count, and the check that the 13 macros and 184,260
+supply shapes on 19 layers did not move.
+
+.. list-table:: CB1 against SV3 (layout of V3), 960 MHz
+   :header-rows: 1
+
+   * - Figure
+     - CB1
+     - SV3
+   * - Setup slack SS / TT / FF
+     - +10.2 / +171.4 / +256.0 ps
+     - +12.6 / +173.3 / +257.6 ps
+   * - Hold slack SS / TT / FF (both modes)
+     - +16.9 / +11.1 / +5.2 ps
+     - +15.5 / +12.0 / +5.9 ps
+   * - Changed instances against the frozen database
+     - 0.051%
+     - 0.011%
+   * - SLVT share
+     - 6.6% (4,292 cells)
+     - 6.6% (4,262 cells)
+   * - Power on the workload (TT)
+     - 84.77 mW (72.30 mW in the SRAMs)
+     - 84.77 mW
+   * - Static IR drop VDD / VSS
+     - 0.55% (3.82 mV) / 0.37%
+     - 0.56% (3.91 mV) / 0.37%
+
+The worst setup path at SS after the rounds is ``u_interleaver.walk_key`` to ``fetch_first``.
+
+The record
+----------
+
+CB1 ran with ``--record`` in its own clone and wrote its figures there. They differ from the
+committed ``runs/signoff.csv`` by more than the record's 2% on the slacks (setup at SS +12.2
+against +25.4 ps for ``ssa``), because placement is not bit-exact between runs. A record holds
+one database, and the committed one stays that of the release databases, E6 (SO5) and V3 (SV3),
+with which the release runs RL1 and RL2 compared. A signoff run without ``--record`` on a fresh
+build therefore fails ``record`` until the placement repeats exactly.

@@ -71,6 +71,8 @@ draws (``signoff run --only drc --seed N``, each into its own folder), on the sa
 * seed 2 on the 928 MHz layout of E6: PASS, 0 violations on 105 windows (114,843 markers in 16
   stock rules not judged);
 * seed 3 on the 960 MHz layout of V3: PASS, 0 violations on 105 windows (115,425 markers in 15
+  stock rules not judged);
+* seed 4 on the 928 MHz layout of E6: PASS, 0 violations on 105 windows (117,583 markers in 17
   stock rules not judged).
 
 Draws may overlap, and the union of the windows checked is not counted.

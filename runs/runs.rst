@@ -362,3 +362,14 @@ Run table
      - 0 DRC violations, LVS passes
      - 83.3 mW, 84.8 mW
      - ``release_1.0.rst``
+   * - CB1
+     - 2422cd1, clean checkout, empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record``: both revisions built, SIGNOFF PASS for ssa (28)
+       and ssa_960 (29), own checks of both pass
+     - +12.2 ps (928 MHz), +10.2 ps (960 MHz)
+     - 0
+     - +5.2 ps FF, +16.9 ps SS
+     - 0
+     - 0 DRC violations, LVS passes
+     - 64,668 cells; 0.05% changed at 960 MHz
+     - ``clean_build.rst``

@@ -23,8 +23,7 @@ simulation, mutants among them), and every one of the project's own checks passe
 layout. `runs/signoff.csv` is recorded from SO5. The figures below come from commit 67eb487,
 whose flow made E6 from the placement of P4 through the stages C4, R5 and E6, each run by make
 in the working build folder (the ECO stage went through four attempts; see
-[the closure record](runs/closure_928.rst)). No single `make signoff` has yet run end to end
-from a clean checkout on these scripts.
+[the closure record](runs/closure_928.rst)).
 
 **The 960 MHz revision is signed off.** Its three ECO rounds ran on the frozen layout of E6
 (runs V1 to V3, [record](runs/eco_960.rst)): round 1 closed setup at 1,041.7 ps from -10.5 ps
@@ -41,6 +40,15 @@ period, and `record`, for which no row existed yet.
 `signoff run --release` ended SIGNOFF PASS on both configurations with nothing open: run RL1 on
 the 928 MHz layout of E6 (29 passed) and run RL2 on the 960 MHz layout of V3 (30 passed), each
 within the recorded figures ([record](runs/release_1.0.rst)).
+
+**One `make signoff` from a clean checkout builds and signs off both revisions.** Run CB1 ran
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit 2422cd1 (the flow of E6 and of
+release 1.0) with an empty build folder, in 5 h 47 min with nothing run by hand. It ended
+SIGNOFF PASS for `ssa` (28 passed; setup +12.2 ps at SS, hold +5.2 ps at FF) and for `ssa_960`
+(29 passed; setup +10.2 ps at SS, hold +5.2 ps at FF, 0.051% of instances changed), and every
+own check of both revisions passed ([record](runs/clean_build.rst)). Placement is not bit-exact
+between runs, so CB1's layouts differ slightly from E6 and V3. `runs/signoff.csv` keeps the
+figures of the release databases (SO5 and SV3), since a record holds one database.
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
@@ -113,9 +121,11 @@ pytest runs the model's tests.
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
 changes. `make test` took 28 minutes in CI on 15 cores at commit 2422cd1 (`.ci/run` runs its
-steps side by side; the placement chain bounds it). From placement, the 928 MHz revision took
-about three hours in runs C4, R5 and E6 beside other runs, most of it in detailed routing (about
-an hour in the route stage, 40 minutes in the ECO stage) and the signoff run (about 50 minutes).
+steps side by side; the placement chain bounds it). One `make signoff` from an empty build
+folder took 5 h 47 min in run CB1, beside other runs: 2 h 52 min to the views of the 928 MHz
+revision (1 h 24 min in the route stage, 42 min in the ECO stage), 58 min for the 960 MHz rounds
+and views, and about 50 minutes for each signoff run and 5 to 16 minutes for each revision's own
+checks.
 
 The project's own checks, run by `make signoff`, cover what the signoff command does not
 measure: the four-state simulation, utilization, aspect and the M7 reservation with the routed
@@ -128,11 +138,11 @@ shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
 
 ## Open items
 
-- No single `make signoff` has run end to end from a clean checkout on the scripts of E6. A clean
-  clone of commit 2f759e9 ran `make signoff` through its ECO stage and was stopped when that
-  commit's ECO was superseded. It showed that placement is not bit-exact between runs: its
-  placement's wire length after mirror optimization differed from the working folder's by
-  0.2 um, and detailed routing then diverged.
+- Placement is not bit-exact between runs at the same thread count: the wire length after mirror
+  optimization differed by 0.2 um between two builds, and the layouts diverge from there. A
+  rebuild therefore does not reproduce E6 and V3 bit for bit (CB1: setup at SS +12.2 ps against
+  +25.4 ps), and a signoff run on a fresh build fails `record` against the committed figures
+  unless it runs with `--record`. The cause inside the placer is not found.
 - The base ECO stage routes incrementally since run E5, while its first round in E3 and E4
   routed the whole block. The SRAMs still arrive about 38 ps ahead of the registers' mean at SS
   (within the skew target), and most hold buffers sit on scan inputs because the chains are
