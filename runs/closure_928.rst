@@ -53,13 +53,13 @@ marked.
      - bench SRAM models that check the specification's SRAM and leaf rules
      - 30 of 30 caught, control 20 of 20 (sign-off ``mutants``, own run)
    * - No end-to-end ``make signoff`` from a clean checkout
-     - see the open items
-     - not done
-     - open
+     - the route stage's last steps had been run by hand on R3
+     - every stage runs under make; run CB1 (``clean_build.rst``)
+     - CB1 from a clean checkout of 2422cd1: SIGNOFF PASS for both revisions, own checks pass
    * - CI takes 31 to 35 minutes
      - the placement chain (synthesis, floorplan, grid, placement on 4 threads) is 22 minutes
      - steps run side by side
-     - 26 minutes on a loaded machine, 11 of 11 steps
+     - 26 minutes on a loaded machine, 11 of 11 steps; 28 minutes at 2422cd1
 
 ECO routing (runs E2 and E3)
 ----------------------------
