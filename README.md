@@ -20,9 +20,10 @@ macro rows, the logic band between them, and the six M7 bands reserved for the t
 an empty pending list, ends **SIGNOFF PASS** with 28 checks passed (DRC, LVS, timing in `func`
 and `shift` at SS, TT and FF, electrical, clocks, power, IR drop, equivalence, gate-level
 simulation, mutants among them), and every one of the project's own checks passes on that
-layout. `runs/signoff.csv` is recorded from SO5. The figures below come from commit 67eb487,
-whose flow made E6 from the placement of P4 through the stages C4, R5 and E6, each run by make
-in the working build folder (the ECO stage went through four attempts; see
+layout. `runs/signoff.csv` is recorded from SO5. The table below gives the figures of the
+release databases E6 and V3. The flow of commit 67eb487, unchanged up to release 1.0, made E6
+from the placement of P4 through the stages C4, R5 and E6, each run by make in the working
+build folder (the ECO stage went through four attempts; see
 [the closure record](runs/closure_928.rst)).
 
 **The 960 MHz revision is signed off.** Its three ECO rounds ran on the frozen layout of E6
