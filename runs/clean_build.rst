@@ -137,9 +137,9 @@ The worst setup path at SS after the rounds is ``u_interleaver.walk_key`` to ``f
 The record
 ----------
 
-CB1 ran with ``--record`` in its own clone and wrote its figures there. They differ from the
-committed ``runs/signoff.csv`` by more than the record's 2% on the slacks (setup at SS +12.2
-against +25.4 ps for ``ssa``), because placement is not bit-exact between runs. A record holds
-one database, and the committed one stays that of the release databases, E6 (SO5) and V3 (SV3),
-with which the release runs RL1 and RL2 compared. A signoff run without ``--record`` on a fresh
-build therefore fails ``record`` until the placement repeats exactly.
+CB1 ran with ``--record`` in its clone and wrote its figures there; ``runs/signoff.csv`` now
+holds them, copied from that clone. They differ from the earlier record of SO5 and SV3 by more
+than the record's 2% on the slacks (setup at SS +12.2 against +25.4 ps for ``ssa``), because
+placement is not bit-exact between runs. The release runs RL1 and RL2 compared with the earlier
+record at fbc2e63. A record holds one database, so a signoff run without ``--record`` on E6, V3
+or another fresh build now fails ``record`` on those slacks.

@@ -60,8 +60,9 @@ same database, ends ``SIGNOFF PASS ssa_960: 29 passed`` (not applicable: antenna
 levels, faults, record). Its slack is that of SV1 (table below). ``power`` gives 84.77 mW on the
 workload at 1.0417 ns (72.30 mW in the SRAMs, 7.85 mW in the clock network, 1.77 mW of leakage),
 and ``ir`` gives a static drop of 0.558% (3.91 mV, at a clock buffer) on VDD and 0.372% (2.6 mV,
-at an output queue SRAM) on VSS, against 2%. Its figures are the ``ssa_960`` rows of
-``runs/signoff.csv``.
+at an output queue SRAM) on VSS, against 2%. Its figures were the ``ssa_960`` rows of
+``runs/signoff.csv`` at fbc2e63 (release 1.0); the clean-checkout build CB1 has since recorded
+its own.
 
 .. list-table:: Slack in SV1 and SV3, ``func`` at 1,041.7 ps
    :header-rows: 1

@@ -9,7 +9,8 @@ clean-checkout build:
 * run RL2, ``signoff run signoff/ssa_960.toml --release``, on the 960 MHz layout of V3.
 
 A release run applies the release bars, runs every check and compares its figures with
-``runs/signoff.csv`` (the ``ssa`` rows from SO5, the ``ssa_960`` rows from SV3). Both ended
+``runs/signoff.csv`` as it stood at fbc2e63 (the ``ssa`` rows from SO5, the ``ssa_960`` rows
+from SV3; the file now holds the figures of the clean-checkout build CB1). Both ended
 SIGNOFF PASS with nothing open, and both ``record`` checks passed (25 and 26 figures within the
 record).
 

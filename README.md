@@ -20,8 +20,7 @@ macro rows, the logic band between them, and the six M7 bands reserved for the t
 an empty pending list, ends **SIGNOFF PASS** with 28 checks passed (DRC, LVS, timing in `func`
 and `shift` at SS, TT and FF, electrical, clocks, power, IR drop, equivalence, gate-level
 simulation, mutants among them), and every one of the project's own checks passes on that
-layout. `runs/signoff.csv` is recorded from SO5. The table below gives the figures of the
-release databases E6 and V3. The flow of commit 67eb487, unchanged up to release 1.0, made E6
+layout. The table below gives the figures of the release databases E6 and V3. The flow of commit 67eb487, unchanged up to release 1.0, made E6
 from the placement of P4 through the stages C4, R5 and E6, each run by make in the working
 build folder (the ECO stage went through four attempts; see
 [the closure record](runs/closure_928.rst)).
@@ -33,7 +32,7 @@ found nothing to change. Run SV3, the full signoff run of `signoff/ssa_960.toml`
 V3 with `--record`, ends **SIGNOFF PASS** with 29 checks passed (the frozen items, equivalence
 with the frozen RTL, timing in `func` and `shift`, electrical, clocks, power, IR drop, DRC and LVS
 among them), and the project's own checks of the revision (`make own-checks-960`) pass. SV3 ran
-from commit 2422cd1; `runs/signoff.csv` holds its figures as the `ssa_960` rows. The first full
+from commit 2422cd1. The first full
 run, SV1, had failed `power` and `ir` because its configuration ran the workload at the 928 MHz
 period, and `record`, for which no row existed yet.
 
@@ -48,8 +47,9 @@ release 1.0) with an empty build folder, in 5 h 47 min with nothing run by hand.
 SIGNOFF PASS for `ssa` (28 passed; setup +12.2 ps at SS, hold +5.2 ps at FF) and for `ssa_960`
 (29 passed; setup +10.2 ps at SS, hold +5.2 ps at FF, 0.051% of instances changed), and every
 own check of both revisions passed ([record](runs/clean_build.rst)). Placement is not bit-exact
-between runs, so CB1's layouts differ slightly from E6 and V3. `runs/signoff.csv` keeps the
-figures of the release databases (SO5 and SV3), since a record holds one database.
+between runs, so CB1's layouts differ slightly from E6 and V3. `runs/signoff.csv` now holds
+CB1's figures, written by its two `--record` runs. The release runs compared with the record as
+it stood at fbc2e63, the figures of SO5 and SV3.
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
