@@ -59,7 +59,7 @@ marked.
    * - CI takes 31 to 35 minutes
      - the placement chain (synthesis, floorplan, grid, placement on 4 threads) is 22 minutes
      - steps run side by side
-     - 26 minutes on a loaded machine, 11 of 11 steps; 28 minutes at 2422cd1
+     - 26 minutes on a loaded machine, 11 of 11 steps; 28 minutes at 2422cd1, 22 at a7cfa18
 
 ECO routing (runs E2 and E3)
 ----------------------------

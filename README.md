@@ -121,7 +121,7 @@ pytest runs the model's tests.
     make signoff SIGNOFF_FLAGS=--release   # the release runs (they compare with the record)
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
-changes. `make test` took 28 minutes in CI on 15 cores at commit 2422cd1 (`.ci/run` runs its
+changes. `make test` took 22 minutes in CI on 15 cores at commit a7cfa18 (28 at 2422cd1, beside other runs) (`.ci/run` runs its
 steps side by side; the placement chain bounds it). One `make signoff` from an empty build
 folder took 5 h 47 min in run CB1, beside other runs: 2 h 52 min to the views of the 928 MHz
 revision (1 h 24 min in the route stage, 42 min in the ECO stage), 58 min for the 960 MHz rounds
