@@ -41,15 +41,18 @@ period, and `record`, for which no row existed yet.
 the 928 MHz layout of E6 (29 passed) and run RL2 on the 960 MHz layout of V3 (30 passed), each
 within the recorded figures ([record](runs/release_1.0.rst)).
 
-**One `make signoff` from a clean checkout builds and signs off both revisions.** Run CB1 ran
-`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit 2422cd1 (the flow of E6 and of
-release 1.0) with an empty build folder, in 5 h 47 min with nothing run by hand. It ended
-SIGNOFF PASS for `ssa` (28 passed; setup +12.2 ps at SS, hold +5.2 ps at FF) and for `ssa_960`
-(29 passed; setup +10.2 ps at SS, hold +5.2 ps at FF, 0.051% of instances changed), and every
-own check of both revisions passed ([record](runs/clean_build.rst)). Placement is not bit-exact
-between runs, so CB1's layouts differ slightly from E6 and V3. `runs/signoff.csv` now holds
-CB1's figures, written by its two `--record` runs. The release runs compared with the record as
-it stood at fbc2e63, the figures of SO5 and SV3.
+**One `make signoff` from a clean checkout does not sign off both revisions today.** A rebuild
+does not reproduce the release databases (placement is not bit-exact between runs), and the
+`record` check compares each fresh build with the figures in `runs/signoff.csv`. A `make signoff`
+on a fresh clone of commit e8e02ca, with an empty build folder and an empty HOME, took 3 h 38 min
+and exited with status 2 (its figures here are those of its console report; its logs are not kept): `ssa` ended SIGNOFF PASS (29 passed) and every own check of both
+revisions passed, but `ssa_960` ended SIGNOFF FAIL on `record` alone (0.023% of instances
+changed, recorded as 0.051% within 0.001). Its setup at SS was +11.8 ps at 928 MHz and +6.3 ps at
+960 MHz, hold +5.4 ps. Run CB1, the same target with `SIGNOFF_FLAGS=--record` on a fresh clone of
+commit 2422cd1 (the flow of E6 and of release 1.0), passed for both revisions because it wrote the
+record that it compared with ([record](runs/clean_build.rst)); `runs/signoff.csv` holds CB1's
+figures. The release runs compared with the record as it stood at fbc2e63, the figures of SO5
+and SV3. Making the rebuild reproduce is the first open item below.
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
