@@ -41,7 +41,8 @@ define run_backend_stage
 	$(STAGE_ENV) $(3) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 endef
 
-CTS_INPUTS := $(SCRIPTS)/cts.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
+CTS_INPUTS := $(SCRIPTS)/cts.tcl $(SCRIPTS)/scan_order.tcl $(SCRIPTS)/scan_procs.tcl \
+  $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/4_place.odb
 ROUTE_INPUTS := $(SCRIPTS)/route.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/5_cts.odb

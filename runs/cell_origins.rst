@@ -74,9 +74,10 @@ its master does not fit the rule that its name matched. The first matching rule 
      - ``FILLER_*``
      - ``FILLER``
 
-The script reads the database path from the environment and runs in a few seconds::
+The script reads the database path from the environment and runs in a few seconds. From the
+root of the checkout, with run R3's folder as the build folder::
 
-   ODB=/var/cache/ssa/r3/6_route.odb openroad -threads 2 -exit scripts/cell_origins.tcl
+   ODB=build/ssa/6_route.odb openroad -threads 2 -exit scripts/cell_origins.tcl
 
 Results
 -------

@@ -42,11 +42,12 @@ instead of 8. That run gave +27.20 ps and the same repair, with 7 buffers from
 ``repair_design``, 2 buffers removed, 9 inserted, 44 cells resized and 1 cloned in setup
 repair, and 333 hold buffers. It left the same instances, masters and locations as
 ``6_route.odb``, and its database was written as the stage writes ``5_1_grt.odb``. The script
-was run on that database and on ``6_route.odb``::
+was run on that database and on ``6_route.odb``, from the root of the checkout with run R3's
+folder as the build folder and the scratch session's folder as ``scratch``::
 
-   ODB=/var/cache/ssa/analysis_h/flowgr/5_1_grt.odb SPEF=/var/cache/ssa/r3/6_route.spef \
+   ODB=scratch/5_1_grt.odb SPEF=build/ssa/6_route.spef \
      openroad -threads 2 -exit scripts/compare_parasitics.tcl
-   ODB=/var/cache/ssa/r3/6_route.odb SPEF=/var/cache/ssa/r3/6_route.spef \
+   ODB=build/ssa/6_route.odb SPEF=build/ssa/6_route.spef \
      openroad -threads 2 -exit scripts/compare_parasitics.tcl
 
 Each run takes about a quarter of an hour. For a later run of the flow,

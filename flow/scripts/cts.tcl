@@ -334,6 +334,9 @@ for {set round 0} {$round < 12} {incr round} {
 estimate_parasitics -placement
 detailed_placement
 
+# scan order by clock arrival
+source $script_dir/scan_order.tcl
+
 # timing repair against the built tree
 # The SDC counts port budgets from the registers' mean clock arrival once the tree exists,
 # so it is read again here.
@@ -368,7 +371,6 @@ detailed_placement
 set_dont_use {HB*_ASAP7_75t_*}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-optimize_mirroring
 check_placement -verbose
 global_connect
 write_db $build_dir/5_cts.odb

@@ -248,13 +248,12 @@ foreach row [$block getRows] {
 }
 puts "rows [llength [$block getRows]], rows under 14 um $short_rows"
 
-# pins
-source $script_dir/pin_constraints.tcl
-place_pins -hor_layers M4 -ver_layers M5 {*}$pin_excludes
-
 if {[file exists $script_dir/scan_swap.tcl]} {
   source $script_dir/scan_swap.tcl
 }
+
+# pins, fixed from here on
+source $script_dir/pin_plan.tcl
 
 report_design_area
 write_db $build_dir/2_floorplan.odb

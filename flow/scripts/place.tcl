@@ -10,17 +10,13 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# global placement, pins, then timing-driven placement
+# global placement, then timing-driven placement
+# The pins are fixed in the floorplan.
 global_placement -skip_io -density $place_density
-source $script_dir/pin_constraints.tcl
-place_pins -hor_layers M4 -ver_layers M5 {*}$pin_excludes
 global_placement -timing_driven -routability_driven -density $place_density
 
-# The scan ports had no loads when the pins were placed, so the pins are placed again
-# once the chains are stitched.
 if {[file exists $script_dir/scan_stitch.tcl]} {
   source $script_dir/scan_stitch.tcl
-  place_pins -hor_layers M4 -ver_layers M5 {*}$pin_excludes
 }
 
 # electrical repair and legalization
@@ -46,7 +42,9 @@ detailed_placement
 repair_design
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-optimize_mirroring
+# optimize_mirroring is left out here and in the tree stage. It gave different results from
+# run to run on the same database (DPL-0022 read 542505.1 and 542505.4 um), even with the
+# thread count set to one inside a four-thread session, for 0.6% of wire length.
 check_placement -verbose
 global_connect
 write_db $build_dir/4_place.odb

@@ -3,94 +3,19 @@ set db [ord::get_db]
 set chain_count 16
 set reg_chain 15
 
-# clock port behind buffers, inverters and clock gates
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source [file dirname [info script]]/scan_procs.tcl
 
 # flops and reset synchronizers by clock
-set clock_of [dict create]
+set clock_of [flop_clocks $block]
 set flops [dict create clk_core {} clk_reg {}]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(SDF[HL]x|DFFASRHQNx)} $master]} {
+dict for {inst clock} $clock_of {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match SDF* $master] && [[$inst findITerm SI] getNet] ne "NULL"} {
+  if {[[$inst findITerm SI] getNet] ne "NULL"} {
     error "scan_stitch: [$inst getName] is already on a chain"
   }
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
-  if {![dict exists $flops $clock]} {
-    error "scan_stitch: [$inst getName] is clocked from '$clock', not clk_core or clk_reg"
-  }
-  dict set clock_of $inst $clock
-  if {[string match SDF* $master]} {
-    dict lappend flops $clock $inst
-  }
-}
-
-# A synchronizer's first stage takes another clock's flop through buffers or inverters
-# alone. A reset chain's first stage takes a reset synchronizer or a reset port.
-# Flops that capture held data under a clock gate look alike and are kept off the end too.
-proc first_stage {flop clock_of} {
-  set clock [dict get $clock_of $flop]
-  set waiting [list [list [[$flop findITerm D] getNet] 1]]
-  set seen [dict create]
-  while {[llength $waiting] && [dict size $seen] < 2000} {
-    set waiting [lassign $waiting entry]
-    lassign $entry net plain
-    if {$net eq "NULL" || [dict exists $seen $net,$plain]} {
-      continue
-    }
-    dict set seen $net,$plain 1
-    foreach bterm [$net getBTerms] {
-      if {[string match rst_* [$bterm getName]]} {
-        return 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $clock_of $inst]} {
-      if {[string match DFFASRHQN* $master] || ($plain && [dict get $clock_of $inst] ne $clock)} {
-        return 1
-      }
-      continue
-    }
-    if {[$inst isBlock] || [[$inst getMaster] isSequential]} {
-      continue
-    }
-    set onward [expr {$plain && [regexp {^(BUF|INV|HB)} $master]}]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend waiting [list [$iterm getNet] $onward]
-      }
-    }
-  }
-  return 0
+  dict lappend flops $clock $inst
 }
 
 # north through the west half, south through the east half
