@@ -14,6 +14,8 @@ PIN_LAYERS = {"M4", "M5"}
 SIGNAL_TOP = "M7"
 POWER_LAYERS = {"M8", "M9"}
 SCAN_CHAINS = 16
+REG_CHAIN = 15
+CHAIN_BALANCE = 1.01
 RAM = "fakeram_256x128"
 TABLE = "fakeram7_256x32"
 NORTH_ORIENTS = {"R0", "MY"}
@@ -239,6 +241,10 @@ def main():
                 wrong.append(f"{name} on {layer} at {um(b.xMin()):.3f} {um(b.yMin()):.3f}")
     report(not wrong, "pin sides", f"{count} signal pins, {len(wrong)} off their edge, layer or span"
            + (f" (first: {wrong[0]})" if wrong else ""))
+    try:
+        check_pin_plan(block, tech, os.path.join(args.flow, "pin_plan.tcl"), south, logic_low, logic_high)
+    except RuntimeError as error:
+        report(False, "pin plan", str(error))
 
     # M7 reservation
     track_grid = block.findTrackGrid(m7)
@@ -329,6 +335,117 @@ def main():
         check_chains(block, scan)
     else:
         print("NOT JUDGED scan chains: the flow has no scan_stitch.tcl yet")
+
+
+def tcl_words(text):
+    """Words and braced lists of a plain Tcl list, nested as lists."""
+    stack = [[]]
+    for token in re.findall(r"[{}]|[^\s{}]+", text):
+        if token == "{":
+            stack.append([])
+        elif token == "}":
+            if len(stack) == 1:
+                raise RuntimeError(f"unbalanced braces in {text}")
+            inner = stack.pop()
+            stack[-1].append(inner)
+        else:
+            stack[-1].append(token)
+    if len(stack) != 1:
+        raise RuntimeError(f"unbalanced braces in {text}")
+    return stack[0]
+
+
+def check_pin_plan(block, tech, path, south, logic_low, logic_high):
+    """Every signal pin where the floorplan's pin plan puts it, computed again from the plan's
+    pitches and interface lists by the same rules."""
+    if not os.path.isfile(path):
+        report(False, "pin plan", f"no {path} to read the plan from")
+        return
+    wanted = ("side_pitch", "south_pitch", "west_run", "east_run", "test_run", "register_run")
+    values = {}
+    for line in open(path):
+        match = re.match(r"set\s+(\w+)\s+(.+?)\s*$", line)
+        if match and match.group(1) in wanted:
+            values[match.group(1)] = tcl_words(match.group(2))
+    missing = [name for name in wanted if name not in values]
+    if missing:
+        report(False, "pin plan", f"{path} sets no {', '.join(missing)}")
+        return
+
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    scalars = {}
+    buses = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        match = re.fullmatch(r"(.+)\[(\d+)\]", bterm.getName())
+        if match:
+            buses.setdefault(match.group(1), {})[int(match.group(2))] = bterm
+        else:
+            scalars[bterm.getName()] = bterm
+
+    def ports(names):
+        found = []
+        for name in names:
+            if name in scalars:
+                found.append(scalars.pop(name))
+            elif name in buses:
+                bits = buses.pop(name)
+                if sorted(bits) != list(range(len(bits))):
+                    raise RuntimeError(f"bus {name} has bits {min(bits)} to {max(bits)}, not 0 to {len(bits) - 1}")
+                found += [bits[bit] for bit in range(len(bits))]
+            else:
+                raise RuntimeError(f"the pin plan names {name}, which is no port or is named twice")
+        return found
+
+    south = sorted(south, key=lambda ram: ram.getBBox().xMin())
+    channels = [left.getBBox().xMax() + right.getBBox().xMin() for left, right in zip(south[0::2], south[1::2])]
+    runs = [("west", "M4", logic_low + logic_high, values["side_pitch"][0], values["west_run"][0]),
+            ("east", "M4", logic_low + logic_high, values["side_pitch"][0], values["east_run"][0]),
+            ("south", "M5", channels[1], values["south_pitch"][0], values["test_run"][0]),
+            ("south", "M5", channels[2], values["south_pitch"][0], values["register_run"][0])]
+    planned = {}
+    summary = []
+    for edge, layer_name, centre2, pitch, interfaces in runs:
+        layer = tech.findLayer(layer_name)
+        grid = block.findTrackGrid(layer)
+        origin, _, step = grid.getGridPatternX(0) if edge == "south" else grid.getGridPatternY(0)
+        step_pitch = round(float(pitch) * dbu)
+        run = []
+        slot = 0
+        for names in interfaces:
+            for bterm in ports(names):
+                run.append((bterm, slot))
+                slot += 1
+            slot += 1
+        span = (run[-1][1] - run[0][1]) * step_pitch
+        start = origin + (centre2 - span - 2 * origin + step) // (2 * step) * step
+        half = layer.getWidth() // 2
+        depth = math.ceil(layer.getArea() * dbu * dbu / layer.getWidth())
+        for bterm, slot in run:
+            at = start + slot * step_pitch
+            box = {"west": (die.xMin(), at - half, die.xMin() + depth, at + half),
+                   "east": (die.xMax() - depth, at - half, die.xMax(), at + half),
+                   "south": (at - half, die.yMin(), at + half, die.yMin() + depth)}[edge]
+            planned[bterm.getName()] = (layer_name, box)
+        summary.append(f"{edge} {len(run)} at {float(pitch):.3f} um from {start / dbu:.3f} to {(start + span) / dbu:.3f}")
+    unplanned = list(scalars) + list(buses)
+
+    def centre(box):
+        return f"{(box[0] + box[2]) / 2 / dbu:.3f} {(box[1] + box[3]) / 2 / dbu:.3f}"
+
+    off = []
+    for name, (layer_name, box) in planned.items():
+        shapes = [(b.getTechLayer().getName(), (b.xMin(), b.yMin(), b.xMax(), b.yMax()))
+                  for pin in block.findBTerm(name).getBPins() for b in pin.getBoxes()]
+        if shapes != [(layer_name, box)]:
+            where = " ".join(f"{layer} at {centre(shape)}" for layer, shape in shapes) or "nowhere"
+            off.append(f"{name} on {where}, planned {layer_name} at {centre(box)}")
+    report(not off and not unplanned, "pin plan",
+           f"{len(planned)} pins planned ({'; '.join(summary)}), {len(off)} off their planned place"
+           + (f", {len(unplanned)} ports outside the plan (first: {unplanned[0]})" if unplanned else "")
+           + (f" (first: {'; '.join(off[:2])})" if off else ""))
 
 
 def wire_boxes(wire):
@@ -430,7 +547,7 @@ def check_chains(block, scan):
         if bterm is None:
             problems.append(f"no port scan_in[{index}]")
             continue
-        length = 0
+        members = []
         net = bterm.getNet()
         ends = None
         for _ in range(len(scan) + 1):
@@ -443,20 +560,87 @@ def check_chains(block, scan):
                     problems.append(f"{flop.getName()} on two chains")
                     break
                 on_chain.add(flop.getId())
-                length += 1
+                members.append(flop)
                 net = next(i.getNet() for i in flop.getITerms() if i.isOutputSignal())
                 continue
             if not flops and len(ports) == 1:
                 ends = ports[0].getName()
             else:
-                problems.append(f"chain from scan_in[{index}] forks or stops after {length} flops")
+                problems.append(f"chain from scan_in[{index}] forks or stops after {len(members)} flops")
             break
-        chains.append((index, length, ends))
+        chains.append((index, members, ends))
     unchained = len(scan) - len(on_chain)
-    lengths = [length for _, length, _ in chains]
+    lengths = [len(members) for _, members, _ in chains]
     report(not problems and unchained == 0 and all(end for _, _, end in chains), "scan chains",
            f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
            f"{unchained} scan flops on no chain" + (f" (first: {problems[0]})" if problems else ""))
+    check_chain_clocks(block, scan, chains)
+
+
+def clock_source(net):
+    """Input port that clocks a net, through buffers, inverters and clock gates, or None."""
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            source = inst.findITerm("CLK")
+        elif re.match(r"(BUF|INV|HB)", master):
+            source = inst.findITerm("A")
+        else:
+            return None
+        net = source.getNet() if source is not None else None
+    return None
+
+
+def check_chain_clocks(block, scan, chains):
+    clock_of = {}
+    untraced = []
+    by_net = {}
+    for flop in scan:
+        pin = flop.findITerm("CLK")
+        net = pin.getNet() if pin is not None else None
+        if net is None:
+            untraced.append(f"{flop.getName()} has no clock net")
+            continue
+        if net.getId() not in by_net:
+            by_net[net.getId()] = clock_source(net)
+        clock = by_net[net.getId()]
+        if clock not in ("clk_core", "clk_reg"):
+            untraced.append(f"{flop.getName()} clocked from {clock or 'no input port'}")
+            continue
+        clock_of[flop.getId()] = clock
+
+    # A chain that was not traced to its port fails here too, because its length and members are unknown.
+    traced = {index: members for index, members, end in chains if end}
+    missing = [index for index in range(SCAN_CHAINS) if index not in traced]
+    strays = []
+    for index, members in sorted(traced.items()):
+        wanted = "clk_reg" if index == REG_CHAIN else "clk_core"
+        strays += [f"{flop.getName()} ({clock_of[flop.getId()]}) on chain {index}"
+                   for flop in members if clock_of.get(flop.getId(), wanted) != wanted]
+    core_lengths = [len(traced[index]) for index in range(SCAN_CHAINS) if index != REG_CHAIN and index in traced]
+    reg_flops = sum(1 for clock in clock_of.values() if clock == "clk_reg")
+    reg_length = len(traced.get(REG_CHAIN, []))
+    shortest = min(core_lengths, default=0)
+    longest = max(core_lengths, default=0)
+    ratio = longest / shortest if shortest else math.inf
+    ok = not untraced and not missing and not strays and ratio <= CHAIN_BALANCE and reg_length == reg_flops
+    first = (untraced + strays)[:1]
+    if missing:
+        first.append(f"chains {' '.join(map(str, missing))} not traced to a port")
+    report(ok, "scan chain clocks",
+           f"clk_core chains of {shortest} to {longest} flops (ratio {ratio:.4f}, limit {CHAIN_BALANCE:.2f}), "
+           f"clk_reg chain {REG_CHAIN} of {reg_length} flops with {reg_flops} clk_reg scan flops in the block, "
+           f"{len(strays)} flops on a chain of the other clock, {len(untraced)} scan flops with no traceable clock"
+           + (f" (first: {'; '.join(first)})" if first else ""))
 
 
 if __name__ == "__main__":

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The floorplan check passes the placed database and rejects a copy whose six M7
-# bands are each one track narrower, and a copy whose die is one site wider than the
-# frozen outline.
+# bands are each one track narrower, a copy whose die is one site wider than the
+# frozen outline, a copy in which two pins trade places, and a copy in which one
+# clk_reg flop is stitched into a clk_core chain.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
@@ -51,3 +52,33 @@ if ! grep -q "^FAIL frozen outline" "$work/wider_check.log"; then
 fi
 grep "^FAIL" "$work/wider_check.log"
 echo "PASS: a die off the frozen outline is rejected"
+
+openroad -python tests/floorplan_check/swap_pins.py "$db" "$work/swapped.odb" > "$work/swapped.log" 2>&1 \
+  || { cat "$work/swapped.log"; exit 1; }
+if check "$work/swapped.odb" "$work/swapped_check.log"; then
+  cat "$work/swapped_check.log"
+  echo "FAIL: the check passes two pins out of their planned order"
+  exit 1
+fi
+if ! grep -q "^FAIL pin plan" "$work/swapped_check.log"; then
+  cat "$work/swapped_check.log"
+  echo "FAIL: the swapped pins fail for another reason"
+  exit 1
+fi
+grep "^FAIL" "$work/swapped_check.log"
+echo "PASS: two swapped pins are rejected"
+
+openroad -python tests/floorplan_check/move_reg_flop.py "$db" "$work/moved.odb" > "$work/moved.log" 2>&1 \
+  || { cat "$work/moved.log"; exit 1; }
+if check "$work/moved.odb" "$work/moved_check.log"; then
+  cat "$work/moved_check.log"
+  echo "FAIL: the check passes a clk_reg flop on a clk_core chain"
+  exit 1
+fi
+if ! grep -q "^FAIL scan chain clocks" "$work/moved_check.log"; then
+  cat "$work/moved_check.log"
+  echo "FAIL: the moved flop fails for another reason"
+  exit 1
+fi
+grep "^FAIL" "$work/moved_check.log"
+echo "PASS: a clk_reg flop on a clk_core chain is rejected"
