@@ -7,7 +7,8 @@ PYTHON ?= python3
 
 .PHONY: all test test-steps model cases unit four-state scan-shift function early check-floorplan-test synth signoff clean \
   signoff-base signoff-960 revision-960 own-checks-960 pin-table \
-  own-checks check-final slvt clock-tree scan-shift-final check-tests clock-check-test slvt-check-test
+  own-checks check-final slvt clock-tree scan-shift-final check-tests clock-check-test slvt-check-test \
+  overview-image-test
 
 all: place
 
@@ -156,7 +157,11 @@ pin-table: $(FINAL_DB)
 	openroad -python -exit scripts/pin_table.py --db $(FINAL_DB) --out doc/pins.rst
 
 # each own check seen to fail on a bad input
-check-tests: clock-check-test slvt-check-test check-floorplan-test scan-shift check-views-test
+check-tests: clock-check-test slvt-check-test check-floorplan-test scan-shift check-views-test \
+  overview-image-test
+
+overview-image-test: $(FINAL_DB)
+	DB=$(FINAL_DB) bash tests/overview_image/run.sh
 
 clock-check-test:
 	bash tests/clock_check/run.sh

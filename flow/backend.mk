@@ -19,13 +19,14 @@ OPENROAD_ROUTE := openroad -threads 8 -no_splash -exit
 STAGE_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: cts route eco final routed-image FORCE
+.PHONY: cts route eco final routed-image overview-image FORCE
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/6_final.gds
 routed-image: $(BUILD_DIR)/routed.png
+overview-image: $(BUILD_DIR)/overview.svg
 
 # content stamps, as for the earlier stages
 ifeq ($(origin stamp),undefined)
@@ -95,5 +96,14 @@ $(STAMPS)/routed_image: $(SCRIPTS)/layout_image.tcl $(BUILD_DIR)/6_final.odb FOR
 $(BUILD_DIR)/routed.png: export QT_QPA_PLATFORM = offscreen
 $(BUILD_DIR)/routed.png: $(STAMPS)/routed_image
 	$(call run_backend_stage,routed_image,layout_image.tcl,IMAGE_STAGE=6_final IMAGE=routed.png IMAGE_WIDTH=450 $(OPENROAD_ROUTE))
+
+$(STAMPS)/overview_image: scripts/layout_overview.py $(BUILD_DIR)/6_final.odb FORCE
+	$(stamp)
+
+# macros, cell density, M7 bands and pins drawn from the final database
+$(BUILD_DIR)/overview.svg: $(STAMPS)/overview_image
+	@mkdir -p $(LOGS)
+	openroad -python -exit scripts/layout_overview.py --db $(BUILD_DIR)/6_final.odb --out $@ \
+	  > $(LOGS)/overview_image.log 2>&1 || { tail -n 30 $(LOGS)/overview_image.log; exit 1; }
 
 FORCE:
