@@ -84,7 +84,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The resizer crashes on a cell swap in a routed database unless the global router is in
 # incremental mode.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+# Routing the changed nets again moved one repaired path by 13 ps (run B11: +12.3 ps on the
+# estimate, -0.9 ps extracted), so setup is repaired to 30 ps.
+repair_timing -setup -setup_margin 30
 
 # Only changed nets are routed again, so the extracted wires of every other net stay. A full
 # reroute (run E4) also moved the clock wires, and scan-input hold at FF moved by more than
