@@ -84,18 +84,19 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The resizer crashes on a cell swap in a routed database unless the global router is in
 # incremental mode.
 global_route -start_incremental
-# Routing the changed nets again moved one repaired path by 13 ps (run B11: +12.3 ps on the
-# estimate, -0.9 ps extracted), so setup is repaired to 30 ps.
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin 20
 
 # Only changed nets are routed again, so the extracted wires of every other net stay. A full
 # reroute (run E4) also moved the clock wires, and scan-input hold at FF moved by more than
 # 16 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Hold repair keeps 10 ps of setup slack. With none kept, it put a 117 ps delay cell on a
+# path that setup repair had left with about as much (run B11, -2.4 ps extracted).
 unset_dont_use {HB*_ASAP7_75t_*}
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 -setup_margin 10
 set_dont_use {HB*_ASAP7_75t_*}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 10 -sequence "vt_swap,sizeup"
 
 route_changes $before 6_eco
 write_db $build_dir/6_eco.odb
