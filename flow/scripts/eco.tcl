@@ -90,13 +90,15 @@ repair_timing -setup -setup_margin 20
 # reroute (run E4) also moved the clock wires, and scan-input hold at FF moved by more than
 # 16 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Hold repair keeps 10 ps of setup slack. With none kept, it put a 117 ps delay cell on a
-# path that setup repair had left with about as much (run B11, -2.4 ps extracted).
+# Hold repair keeps 30 ps of setup slack, and a pass of flavor swaps and upsizing then brings
+# every path back to 30 ps. The new nets have no wires in the estimate, and in run B11 a
+# 117 ps delay cell that hold repair put on a path with about as much slack left it at
+# -2.4 ps extracted.
 unset_dont_use {HB*_ASAP7_75t_*}
-repair_timing -hold -hold_margin 8 -setup_margin 10
+repair_timing -hold -hold_margin 8 -setup_margin 30
 set_dont_use {HB*_ASAP7_75t_*}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10 -sequence "vt_swap,sizeup"
+repair_timing -setup -setup_margin 30 -sequence "vt_swap,sizeup"
 
 route_changes $before 6_eco
 write_db $build_dir/6_eco.odb
