@@ -18,15 +18,50 @@ SV3 ends SIGNOFF PASS at 1,041.7 ps, and the project's own checks pass on its la
 1.0 is commit fbc2e63, from which ``signoff run --release`` passed on both revisions (runs RL1
 and RL2).
 
+Release 1.1 changes the pins, the scan chains and the hold buffers (below), and keeps the RTL,
+macros, outline, power grid, constraints and the structure of the clock tree. It is built and not
+yet signed off. The pins and chains described here are those of release 1.1.
+
 Pins
 ----
 
 Figure ports are on the west edge, shot ports on the east edge, and the register port, clocks,
-resets and scan ports on the south edge. Signal pins are on M4 (west and east) and M5 (south),
-none under a reserved M7 band. The table below lists every pin in its order along its edge,
-counted from the die's lower left corner (y on the west and east edges, x on the south edge).
-Bits of a bus are not in bit order, because the pin placer ordered them by their logic. Both
-revisions have the same pins.
+resets and scan ports on the south edge. Signal pins are 0.024 x 0.084 um, on M4 (west and east)
+and M5 (south), each on a track of its layer, and none lies under a reserved M7 band. Since
+release 1.1 the floorplan places them by a fixed plan, and no later stage moves them. Each edge
+holds its interfaces together, and every bus is in bit order, upward on the west and east edges
+and eastward on the south edge.
+
+.. list-table:: Pin plan (release 1.1)
+   :header-rows: 1
+
+   * - Edge, layer
+     - Order
+     - Pitch (um)
+     - First and last pin (um)
+   * - west, M4
+     - ``fig_valid``, ``fig_ready``, ``fig_data[0]`` to ``[127]``
+     - 0.480
+     - y 109.452 to 171.372
+   * - east, M4
+     - ``shot_valid``, ``shot_ready``, ``shot_data[0]`` to ``[63]``
+     - 0.480
+     - y 124.812 to 156.012
+   * - south, M5
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - 0.192
+     - x 85.164 to 91.500
+   * - south, M5
+     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, one free slot, then
+       ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``,
+       ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
+     - 0.192
+     - x 140.460 to 157.164
+
+Release 1.0 had every pin elsewhere, with its buses out of bit order, and ``clk_core`` entered at
+x 11.820. The table below lists every pin in its order along its edge, counted from the die's
+lower left corner (y on the west and east edges, x on the south edge). Both revisions have the
+same pins.
 
 .. include:: pins.rst
 
@@ -162,7 +197,11 @@ Scan and test
 -------------
 
 The block has full scan in 16 chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14
-hold 776 or 777 ``clk_core`` flops each, and chain 15 holds the 88 ``clk_reg`` flops. In the
+hold 776 or 777 ``clk_core`` flops each, and chain 15 holds the 88 ``clk_reg`` flops. Since
+release 1.1 the chains are stitched again once the clock tree exists, in the order of a walk down
+each clock's tree, so chain membership and order differ from release 1.0 and must be read from
+the release's own netlist (``ssa.v``): each chain runs from ``scan_in[i]`` through the ``SI`` and
+``QN`` pins of its flops to ``scan_out_gate_i``, which drives ``scan_out[i]``. In the
 ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz from their ports,
 every clock gate is open through its test enable, the reset synchronizers are bypassed and the
 SRAMs are disabled. ASAP7's scan flop has only an inverted output, so each flop inverts the bit

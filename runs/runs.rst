@@ -373,3 +373,63 @@ Run table
      - 0 DRC violations, LVS passes
      - 64,668 cells; 0.05% changed at 960 MHz
      - ``clean_build.rst``
+   * - RP1
+     - e8e02ca, E6's power grid database
+     - placement stage four times (two sessions of 4 threads, two of 1), database after each command
+     -
+     -
+     -
+     -
+     -
+     - first difference at ``optimize_mirroring``, 4 threads only
+     - ``reproducibility.rst``
+   * - RP2
+     - e8e02ca with the chains stitched again (SO-A), E6's placement
+     - tree stage twice
+     - +42.1 ps after repair
+     - 0
+     - 2,407 hold buffers inserted (4,687 in E6's tree stage)
+     -
+     -
+     - first difference at ``optimize_mirroring`` with one thread set in the session
+     - ``reproducibility.rst``, ``scan_order.rst``
+   * - HP1
+     - 67eb487, layout of E6
+     - hold buffers classified by path, at FF and SS
+     -
+     -
+     - 5,401 of 6,097 hold buffers on shift steps between two clock nets, none within one
+     -
+     -
+     -
+     - ``scan_order.rst``
+   * - SO-A to SO-C
+     - e8e02ca, tree stage of E6's placement before repair
+     - chains stitched again in six ways, scan inputs under the 10 ps repair margin counted
+     -
+     -
+     - 5,383 scan inputs under 10 ps at FF before, 299 with the order chosen (SO-C)
+     -
+     -
+     - shift step length 28.1 mm before, 61.1 mm after
+     - ``scan_order.rst``
+   * - PP1
+     - e8e02ca with the pin plan
+     - placement
+     - +93.1 ps (P4: +86.2 ps)
+     - 0
+     - +11.5 ps
+     - not routed
+     -
+     - 54,847 cells, peak bin density 52%
+     - ``pin_plan.rst``
+   * - A11, B11 (attempts 1 to 3)
+     - 101cb77, 6ac8668, efe1843; empty build folders, a fresh clone (A11) and the working checkout (B11)
+     - 928 MHz revision to the final stage; identical databases in both builds at every stage
+     - -0.87 ps extracted at SS (attempt 1), -2.43 ps (attempt 2), one endpoint
+     - -0.87 ps, -2.43 ps
+     - 939 hold buffers in the tree stage, 36 in the route stage
+     - 0
+     - 0 router markers
+     - 59,700 cells, 1,091 of them hold buffers (attempt 1)
+     - ``release_1.1_build.rst``

@@ -1,0 +1,68 @@
+Reproducible rebuild (runs RP1 to RP3)
+======================================
+
+Release 1.0 and its two clean rebuilds came from the same flow and differed: setup at SS of
++25.4 ps (E6), +12.2 ps (CB1) and +11.8 ps (a clean-checkout ``make signoff`` of commit
+e8e02ca), with 7, 33 and 15 instances changed by the 960 MHz rounds. The ``record`` check
+allows 2%, so the 960 MHz revision failed it on almost any fresh build.
+
+First stage that differs
+------------------------
+
+The stage databases of E6 and CB1 were compared by their SHA-256 sums. Synthesis, floorplan and
+power grid repeat, and the placement stage is the first that differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - E6
+     - CB1
+   * - ``synth/1_2_yosys.v``
+     - 9e3d2532020b
+     - 9e3d2532020b
+   * - ``2_floorplan.odb``
+     - 6c555e2109f7
+     - 6c555e2109f7
+   * - ``3_pdn.odb``
+     - 6e72aa02267c
+     - 6e72aa02267c
+   * - ``4_place.odb``
+     - 2ccdb1404066
+     - c90db376f686
+
+Run RP1 ran the placement stage of commit e8e02ca four times from E6's ``3_pdn.odb``, with the
+database written after each command: twice in sessions of four threads (a, b) and twice in
+sessions of one thread (c, d). All four runs wrote the same database after each of the first 13
+commands, up to the case analysis that follows the second ``detailed_placement``, so global
+placement, pin placement, scan stitching, port buffering, both repairs and both legalizations
+repeat and do not depend on the thread count. ``optimize_mirroring`` is the first command whose
+output differs, and only between the two four-thread runs:
+
+.. code-block:: text
+
+   run a, 4 threads   [INFO DPL-0020] Mirrored 16891 instances
+                      [INFO DPL-0022] HPWL after           542505.1 u
+   run b, 4 threads   [INFO DPL-0020] Mirrored 16891 instances
+                      [INFO DPL-0022] HPWL after           542505.4 u
+   runs c and d,      [INFO DPL-0020] Mirrored 16890 instances
+   1 thread           [INFO DPL-0022] HPWL after           542505.3 u
+
+Run RP2 ran the clock tree stage twice from one placement, with ``set_thread_count 1`` set
+around ``optimize_mirroring`` inside the four-thread session. The two logs are the same line for
+line up to the mirroring pass, which still differed (``Mirrored 20435 instances`` and ``20436``,
+``HPWL after 618875.5 u`` and ``618876.5 u``), so the thread count set within a session does not
+make it repeat.
+
+Fix
+---
+
+``optimize_mirroring`` is left out of the placement and tree stages. It shortened the wire length
+by 0.6% in both. Every other command of the stages keeps its pinned thread count.
+
+Two builds of one commit (run RP3)
+----------------------------------
+
+Commit 101cb77 was built twice from empty build folders at the same time: run B11 by make in the
+working checkout and run A11 by ``make signoff`` in a fresh clone. Their databases are compared
+after each stage, and their final DEF of each revision.

@@ -16,7 +16,22 @@ macro rows, the logic band between them, and the six M7 bands reserved for the t
 
 ## Status
 
-**The 928 MHz revision is signed off.** Run SO5, the full signoff run on the layout of E6 with
+**Release 1.0 (commit fbc2e63) is the signed-off release.** Its databases are E6 (928 MHz) and
+V3 (960 MHz), and the figures in the table below are theirs.
+
+**Release 1.1 is built and not yet signed off.** Its flow (commit bb34954 and the commits before
+it back to 101cb77) places the pins by a fixed plan in bus order, stitches the scan chains again
+on the clock tree in the walk order of each clock's tree, and leaves out the placer's mirroring
+pass, which did not repeat between runs ([reproducibility](runs/reproducibility.rst),
+[scan order](runs/scan_order.rst), [pin plan](runs/pin_plan.rst),
+[builds](runs/release_1.1_build.rst)). Two builds of each attempt from empty build folders gave
+identical databases at every stage that both reached. The first build's 928 MHz layout had
+59,700 placed cells, 1,091 of them hold buffers (6,097 in E6), but setup at SS missed by 0.87 ps
+on one endpoint, because the ECO stage's hold repair put a delay cell on a path with too little
+setup slack. The ECO stage was changed twice for that, and the builds of the fourth attempt are
+running. No signoff run has been made on a release 1.1 database yet.
+
+**In release 1.0 the 928 MHz revision is signed off.** Run SO5, the full signoff run on the layout of E6 with
 an empty pending list, ends **SIGNOFF PASS** with 28 checks passed (DRC, LVS, timing in `func`
 and `shift` at SS, TT and FF, electrical, clocks, power, IR drop, equivalence, gate-level
 simulation, mutants among them), and every one of the project's own checks passes on that
@@ -25,7 +40,7 @@ from the placement of P4 through the stages C4, R5 and E6, each run by make in t
 build folder (the ECO stage went through four attempts; see
 [the closure record](runs/closure_928.rst)).
 
-**The 960 MHz revision is signed off.** Its three ECO rounds ran on the frozen layout of E6
+**In release 1.0 the 960 MHz revision is signed off.** Its three ECO rounds ran on the frozen layout of E6
 (runs V1 to V3, [record](runs/eco_960.rst)): round 1 closed setup at 1,041.7 ps from -10.5 ps
 with 4 threshold swaps and 3 resized cells, 7 of 64,645 instances (0.01%), and rounds 2 and 3
 found nothing to change. Run SV3, the full signoff run of `signoff/ssa_960.toml` on the layout of
@@ -41,8 +56,9 @@ period, and `record`, for which no row existed yet.
 the 928 MHz layout of E6 (29 passed) and run RL2 on the 960 MHz layout of V3 (30 passed), each
 within the recorded figures ([record](runs/release_1.0.rst)).
 
-**One `make signoff` from a clean checkout does not sign off both revisions today.** A rebuild
-does not reproduce the release databases (placement is not bit-exact between runs), and the
+**One `make signoff` from a clean checkout of release 1.0 does not sign off both revisions.** A
+rebuild of its flow does not reproduce the release databases (placement is not bit-exact between
+runs), and the
 `record` check compares each fresh build with the figures in `runs/signoff.csv`. A `make signoff`
 on a fresh clone of commit e8e02ca, with an empty build folder and an empty HOME, took 3 h 38 min
 and exited with status 2 (its figures here are those of its console report; its logs are not kept): `ssa` ended SIGNOFF PASS (29 passed) and every own check of both
@@ -52,7 +68,7 @@ changed, recorded as 0.051% within 0.001). Its setup at SS was +11.8 ps at 928 M
 commit 2422cd1 (the flow of E6 and of release 1.0), passed for both revisions because it wrote the
 record that it compared with ([record](runs/clean_build.rst)); `runs/signoff.csv` holds CB1's
 figures. The release runs compared with the record as it stood at fbc2e63, the figures of SO5
-and SV3. Making the rebuild reproduce is the first open item below.
+and SV3. The flow of release 1.1 repeats exactly (above).
 
 **RTL freeze** is declared on the RTL of commit 987f648, which no later commit changes. The
 outline is fixed with it: die 176.688 x 280.800 um and core 172.368 x 276.480 um, set from 52% of
@@ -142,14 +158,16 @@ shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
 
 ## Open items
 
-- Placement is not bit-exact between runs at the same thread count: the wire length after mirror
-  optimization differed by 0.2 um between two builds, and the layouts diverge from there. A
-  rebuild therefore does not reproduce E6 and V3 bit for bit (CB1: setup at SS +12.2 ps against
-  +25.4 ps), and a signoff run on a fresh build fails `record` against the committed figures
-  unless it runs with `--record`. The cause inside the placer is not found.
+- Release 1.1 is not signed off: the fourth build attempt was still running when this was
+  written, and neither its signoff runs nor a clean-checkout `make signoff` of its commit have
+  been made. Its targets are checked only where the builds' own logs give them.
+- Release 1.0's flow does not repeat between runs (the mirroring pass after placement and
+  after the tree gave different results from run to run), so a rebuild of release 1.0 does not
+  reproduce E6 and V3, and a signoff run on it fails `record` unless it runs with `--record`.
+  The flow of release 1.1 leaves the pass out.
 - The base ECO stage routes incrementally since run E5, while its first round in E3 and E4
   routed the whole block. The SRAMs still arrive about 38 ps ahead of the registers' mean at SS
-  (within the skew target), and most hold buffers sit on scan inputs because the chains are
-  stitched before the tree.
+  (within the skew target). In release 1.0 most hold buffers sit on scan inputs because the
+  chains are stitched before the tree; release 1.1 stitches them again after it.
 - signoff searches no crossing in `shift` mode, so the entry for the reset pins in that mode is
   listed with its reason and not verified.
