@@ -64,5 +64,9 @@ Two builds of one commit (run RP3)
 ----------------------------------
 
 Commit 101cb77 was built twice from empty build folders at the same time: run B11 by make in the
-working checkout and run A11 by ``make signoff`` in a fresh clone. Their databases are compared
-after each stage, and their final DEF of each revision.
+working checkout and run A11 by ``make signoff`` in a fresh clone. Every database was the same in
+both, from synthesis to the final stage of the 928 MHz revision, ``6_final.def`` included, and the
+CI run of commit 63a6e63 wrote the same placement (table in the record of the builds). The two
+later attempts, resumed from the ECO stage, again gave the same ECO databases in both builds. The
+GDS streams differ only in the time stamp of their header. The 960 MHz revision of release 1.1
+had not been built twice when this was written.
