@@ -69,3 +69,51 @@ Third attempt (commit efe1843)
 The ECO stage's hold repair now keeps 10 ps of setup slack (``-setup_margin 10``), a setup pass
 that only swaps threshold flavors and sizes up follows it, and the first setup repair works to
 20 ps. Both builds were resumed from the ECO stage once more.
+
+The third attempt's ECO log showed the same 37 hold buffers and no setup miss in its sizing pass,
+since the new nets have no wires in the estimate, so it was stopped before its routing ended.
+
+Fourth attempt (commit bb34954)
+-------------------------------
+
+Hold repair keeps 30 ps of setup slack, and the sizing pass after it works to 30 ps. Hold repair
+inserted 32 buffers and still ended at +8.1 ps on its estimate, and the sizing pass resized 3
+cells. Both builds again gave the same ``6_eco.odb`` (c9cd41f18b11) and ``6_final.def``
+(3dff2d3c7187). On the extracted layout (``scripts/report_margin.tcl``, SS, ``func``), setup is
++16.46 ps at 1,077.6 ps with no failing endpoint, and -19.44 ps at 1,041.7 ps on 11 endpoints,
+which the 960 MHz rounds are to repair.
+
+.. list-table:: Cells of the fourth attempt's 928 MHz layout (``scripts/cell_origins.tcl``)
+   :header-rows: 1
+
+   * - Origin
+     - Release 1.0 (E6)
+     - Release 1.1
+   * - logic
+     - 38,118
+     - 38,118
+   * - scan
+     - 11,751
+     - 11,751
+   * - clock
+     - 2,684
+     - 2,741
+   * - hold
+     - 6,097
+     - 1,091
+   * - repair
+     - 5,742
+     - 5,746
+   * - port
+     - 253
+     - 253
+   * - placed cells, taps and fill aside
+     - 64,645
+     - 59,700
+
+``scripts/hold_paths.tcl`` on the same layout at FF: 309 hold buffers on shift steps (5,401 in
+E6), 533 on functional paths (415) and 249 on port paths (281). Every shift step that still has
+one joins two clock nets, at a skew of -5 to +25 ps.
+
+When this was written, the signoff run of the 928 MHz revision (``--record``) had started on B11's
+database, and the 960 MHz rounds were running in both builds. Neither had ended.

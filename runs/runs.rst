@@ -433,3 +433,13 @@ Run table
      - 0 router markers
      - 59,700 cells, 1,091 of them hold buffers (attempt 1)
      - ``release_1.1_build.rst``
+   * - A11, B11 (attempt 4)
+     - bb34954, resumed from the ECO stage
+     - 928 MHz revision to the views; identical ECO and final databases in both builds
+     - +16.46 ps extracted at SS (-19.44 ps at 1,041.7 ps, 11 endpoints)
+     - 0
+     - 32 hold buffers in the ECO stage, +8.1 ps on its estimate
+     - 0
+     - 0 router markers
+     - 59,700 cells, 1,091 of them hold buffers
+     - ``release_1.1_build.rst``

@@ -24,12 +24,13 @@ it back to 101cb77) places the pins by a fixed plan in bus order, stitches the s
 on the clock tree in the walk order of each clock's tree, and leaves out the placer's mirroring
 pass, which did not repeat between runs ([reproducibility](runs/reproducibility.rst),
 [scan order](runs/scan_order.rst), [pin plan](runs/pin_plan.rst),
-[builds](runs/release_1.1_build.rst)). Two builds of each attempt from empty build folders gave
-identical databases at every stage that both reached. The first build's 928 MHz layout had
-59,700 placed cells, 1,091 of them hold buffers (6,097 in E6), but setup at SS missed by 0.87 ps
-on one endpoint, because the ECO stage's hold repair put a delay cell on a path with too little
-setup slack. The ECO stage was changed twice for that, and the builds of the fourth attempt are
-running. No signoff run has been made on a release 1.1 database yet.
+[builds](runs/release_1.1_build.rst)). Two builds of each attempt from empty build folders, one
+in a fresh clone, gave identical databases at every stage that both reached, the final DEF of the
+928 MHz revision included. The fourth attempt's 928 MHz layout has 59,700 placed cells, 1,091 of
+them hold buffers (E6: 64,645 and 6,097), and setup at SS of +16.46 ps on the extracted layout
+(`scripts/report_margin.tcl`). The first three attempts missed setup by up to 2.43 ps, because the
+ECO stage's hold repair put a delay cell on a path with too little setup slack. Its signoff run
+and the 960 MHz rounds had started and not ended when this was written.
 
 **In release 1.0 the 928 MHz revision is signed off.** Run SO5, the full signoff run on the layout of E6 with
 an empty pending list, ends **SIGNOFF PASS** with 28 checks passed (DRC, LVS, timing in `func`
@@ -158,9 +159,9 @@ shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
 
 ## Open items
 
-- Release 1.1 is not signed off: the fourth build attempt was still running when this was
-  written, and neither its signoff runs nor a clean-checkout `make signoff` of its commit have
-  been made. Its targets are checked only where the builds' own logs give them.
+- Release 1.1 is not signed off: no signoff run on its databases had ended, its 960 MHz revision
+  was not built, and no clean-checkout `make signoff` of its commit had ended. Its figures come
+  from the builds' logs and the project's report scripts only.
 - Release 1.0's flow does not repeat between runs (the mirroring pass after placement and
   after the tree gave different results from run to run), so a rebuild of release 1.0 does not
   reproduce E6 and V3, and a signoff run on it fails `record` unless it runs with `--record`.
