@@ -8,11 +8,12 @@ not touch wherever the segment allows. It is one hardened block, `ssa`, in ASAP7
 macros and 64,645 placed cells (taps and fill aside), clocked at 928 MHz with a 100 MHz register port. A second
 revision runs at 960 MHz and is made from the first by timing ECO rounds on its routed database.
 
-<img src="runs/routed.png" width="260" alt="routed layout of ssa">
+<img src="runs/overview.svg" width="260" alt="overview of the ssa layout">
 
-The picture is the routed database of run E6, the ECO on the layout of R5: the north and south
-macro rows, the logic band between them, and the six M7 bands reserved for the top level
-(shaded), which no wire of the block enters.
+The picture is drawn by `make overview-image` from the final database of run E6 (release 1.0):
+the north and south macro rows, the logic band between them as a map of cell density, the six M7
+bands reserved for the top level, and the pins by interface on the west, east and south edges.
+The routed layout of E6 is in [runs/routed.png](runs/routed.png).
 
 ## Status
 
