@@ -33,6 +33,7 @@ set before [record_design]
 # A gate that drives its registers without a buffer is sized up until the slew at its
 # loads is within the kit's 60 ps at the slow corner, which leaves margin at typical.
 set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set resized_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(\w+)$} $master -> size flavor]} {
@@ -50,6 +51,9 @@ foreach inst [$block getInsts] {
     }
     incr index
     replace_cell [get_cells [$inst getName]] [lindex $gate_sizes $index]_ASAP7_75t_$flavor
+    if {[lsearch -exact $resized_gates [$inst getName]] < 0} {
+      lappend resized_gates [$inst getName]
+    }
   }
 }
 
@@ -76,7 +80,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Nets within 15% of the limit are repaired too. On E5, seven pins that were below the
 # limit before its routing ended up to 17 ps above it.
-repair_long_nets [concat [test_enable_nets] [slow_nets 272.0]] 50
+# The enable net of a resized gate is routed again, and its new wire can be slower than the
+# extraction before: in run B11 one such net went from 269 to 330 ps at its far loads. Those
+# nets are cut by length from 240 ps on.
+repair_long_nets [concat [test_enable_nets] [slow_nets 272.0] \
+  [slow_nets_of [gate_enable_nets $resized_gates] 240.0]] 50
 repair_design -slew_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -97,6 +105,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_use {HB*_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8 -setup_margin 30
 set_dont_use {HB*_ASAP7_75t_*}
+place_hold_buffers_at_loads $before
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 30 -sequence "vt_swap,sizeup"
 

@@ -332,3 +332,96 @@ proc slow_nets {slew} {
   }
   return [dict values $nets]
 }
+
+# The resizer puts a new hold buffer at the pin that drives the path, so the delay cell, the
+# weakest driver of the kit, drives the whole wire to the delayed pin. On a chain step across
+# the clock tree in run B11 (about 100 um) that gave 0.41 ns of slew at SS. Each new hold
+# buffer is moved onto the pin that the buffers after it end on, so that the wire ahead of it
+# stays with the path's own driver and the buffer drives only a short wire. Legalization then
+# places it beside that pin. Moving it only adds wire delay ahead of the buffer, since the
+# repair counted none on its new nets.
+proc place_hold_buffers_at_loads {before} {
+  global block
+  set masters [dict get $before masters]
+  set moved 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] || ![regexp {^hold[0-9]+$} $name]} {
+      continue
+    }
+    set current $inst
+    set target NULL
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set output NULL
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output $iterm
+        }
+      }
+      if {$output eq "NULL"} {
+        break
+      }
+      set net [$output getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+        break
+      }
+      set load [lindex $loads 0]
+      set next [$load getInst]
+      if {![dict exists $masters [$next getName]] && [regexp {^hold[0-9]+$} [$next getName]]} {
+        set current $next
+        continue
+      }
+      set target $load
+      break
+    }
+    if {$target eq "NULL"} {
+      incr kept
+      continue
+    }
+    lassign [$target getAvgXY] found x y
+    if {!$found} {
+      lassign [[$target getInst] getLocation] x y
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "hold buffers placed at their loads: $moved, left where the repair put them: $kept"
+}
+
+# enable nets of the given clock gates
+proc gate_enable_nets {gates} {
+  global block
+  set nets [dict create]
+  foreach name $gates {
+    set net [[[$block findInst $name] findITerm ENA] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# the given nets that have a load pin slower than the given slew at the slow corner
+proc slow_nets_of {nets slew} {
+  set slow {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $slew} {
+        lappend slow $net
+        break
+      }
+    }
+  }
+  return $slow
+}
