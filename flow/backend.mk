@@ -50,7 +50,10 @@ ROUTE_INPUTS := $(SCRIPTS)/route.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_cor
 EXTRACT_INPUTS := $(SCRIPTS)/extract.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_route.odb
 ECO_INPUTS := $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef
-FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_eco.odb
+ECO_EXTRACT_INPUTS := $(SCRIPTS)/extract.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_eco.odb
+SWAP_INPUTS := $(SCRIPTS)/eco_swap.tcl $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/settings.tcl \
+  $(SCRIPTS)/read_corners.tcl $(SDC) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco.spef
+FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_swap.odb
 
 $(STAMPS)/5_cts: $(CTS_INPUTS) FORCE
 	@test -n "$(SDC)" || { echo "no functional SDC under constraints (set SDC)"; exit 1; }
@@ -63,6 +66,12 @@ $(STAMPS)/6_route_spef: $(EXTRACT_INPUTS) FORCE
 	$(stamp)
 
 $(STAMPS)/6_eco: $(ECO_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/6_eco_spef: $(ECO_EXTRACT_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/6_swap: $(SWAP_INPUTS) FORCE
 	$(stamp)
 
 $(STAMPS)/6_final: $(FINAL_INPUTS) FORCE
@@ -81,10 +90,17 @@ $(BUILD_DIR)/6_route.spef: $(STAMPS)/6_route_spef
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/6_eco
 	$(call run_backend_stage,6_eco,eco.tcl,ECO_LOG=$(LOGS)/6_eco.log $(OPENROAD_ROUTE))
 
+# threshold swaps on the extraction of the ECO layout, with no placement or wire change
+$(BUILD_DIR)/6_eco.spef: $(STAMPS)/6_eco_spef
+	$(call run_backend_stage,6_eco_spef,extract.tcl,EXTRACT_STAGE=6_eco $(OPENROAD_ROUTE))
+
+$(BUILD_DIR)/6_swap.odb: $(STAMPS)/6_swap
+	$(call run_backend_stage,6_swap,eco_swap.tcl,$(OPENROAD_ROUTE))
+
 # The stream is written last, so it stands for the database, DEF and netlist written
 # ahead of it in the same run.
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/6_final
-	$(call run_backend_stage,6_final,final.tcl,$(OPENROAD_ROUTE))
+	$(call run_backend_stage,6_final,final.tcl,FINAL_INPUT=$(BUILD_DIR)/6_swap.odb $(OPENROAD_ROUTE))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.gds
 	@test -f $@

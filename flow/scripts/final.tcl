@@ -1,7 +1,13 @@
 set script_dir [file dirname [info script]]
 source $script_dir/settings.tcl
 
-read_db $build_dir/6_eco.odb
+# The 928 MHz revision passes the database of its threshold swap stage, and the 960 MHz
+# revision links its last round as 6_eco.odb.
+if {[info exists ::env(FINAL_INPUT)]} {
+  read_db $::env(FINAL_INPUT)
+} else {
+  read_db $build_dir/6_eco.odb
+}
 set block [ord::get_db_block]
 
 write_db $build_dir/6_final.odb
