@@ -51,7 +51,7 @@ EXTRACT_INPUTS := $(SCRIPTS)/extract.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_
 ECO_INPUTS := $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_corners.tcl $(SDC) \
   $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef
 ECO_EXTRACT_INPUTS := $(SCRIPTS)/extract.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_eco.odb
-SWAP_INPUTS := $(SCRIPTS)/eco_swap.tcl $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/settings.tcl \
+SWAP_INPUTS := $(SCRIPTS)/eco_swap.tcl $(SCRIPTS)/eco_swap_apply.tcl $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/settings.tcl \
   $(SCRIPTS)/read_corners.tcl $(SDC) $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco.spef
 FINAL_INPUTS := $(SCRIPTS)/final.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/6_swap.odb
 
@@ -96,6 +96,7 @@ $(BUILD_DIR)/6_eco.spef: $(STAMPS)/6_eco_spef
 
 $(BUILD_DIR)/6_swap.odb: $(STAMPS)/6_swap
 	$(call run_backend_stage,6_swap,eco_swap.tcl,$(OPENROAD_ROUTE))
+	$(call run_backend_stage,6_swap_apply,eco_swap_apply.tcl,$(OPENROAD_ROUTE))
 
 # The stream is written last, so it stands for the database, DEF and netlist written
 # ahead of it in the same run.

@@ -32,15 +32,16 @@ report_state "extracted ECO layout"
 set before [record_design]
 
 # The resizer crashes on a cell swap in a routed database unless the global router is in
-# incremental mode.
+# incremental mode, and in the first run of this stage the six nets of the swapped cell came
+# out of that mode without wires (an open in sign-off's LVS). This session therefore only
+# chooses the swaps and writes them out, and flow/scripts/eco_swap_apply.tcl makes them on the
+# ECO database as it is.
 global_route -start_incremental
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
 repair_timing -setup -setup_margin 10 -sequence vt_swap
-global_route -end_incremental
-report_state "after threshold swaps"
 
 # Every change must be a swap within one footprint, which keeps pins, placement and wires.
-set swapped 0
+set swaps {}
 set masters [dict get $before masters]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -53,31 +54,16 @@ foreach inst [$block getInsts] {
     if {![same_footprint $old $new]} {
       error "eco_swap: $name changed from $old to $new, not a threshold swap"
     }
-    incr swapped
-    puts "swap $name $old -> $new"
+    lappend swaps "$name $old $new"
   }
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
   error "eco_swap: [expr {[dict size $masters] - [llength [$block getInsts]]}] cells removed"
 }
-puts "eco_swap: $swapped threshold swaps"
-
-# Faster cells can only shorten paths, so hold is checked with the test pins held (func) and
-# released (as in shift and in hold repair), over both corners.
-foreach state {held released} {
-  if {$state eq "released"} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-  }
-  set hold [sta::worst_slack_cmd min]
-  puts [format "hold with the test pins %s: %.2f ps" $state [expr {$hold * 1e12}]]
-  if {$hold < 0} {
-    error "eco_swap: hold fails with the test pins $state"
-  }
+set output [open $build_dir/6_swap.txt.new w]
+foreach swap $swaps {
+  puts $output $swap
 }
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set setup [sta::worst_slack_cmd max]
-puts [format "setup after the swaps: %.2f ps" [expr {$setup * 1e12}]]
-if {$setup < 0} {
-  error "eco_swap: setup still fails"
-}
-write_db $build_dir/6_swap.odb
+close $output
+file rename -force $build_dir/6_swap.txt.new $build_dir/6_swap.txt
+puts "eco_swap: [llength $swaps] threshold swaps chosen"
