@@ -9,19 +9,19 @@ ssa,bench_r2_segment3_cycles_per_shot,1.015
 ssa,bench_r8_touching_pairs,6
 ssa,bench_resets_with_output,21
 ssa,bench_touching_pairs,2
-ssa,cell_area_um2,10073.7
+ssa,cell_area_um2,9576.8
 ssa,core_area_um2,47656.3
 ssa,die_area_um2,49614
 ssa,excepted_endpoints,310
 ssa,exceptions,17
-ssa,hold_slack_ns,0.005165
+ssa,hold_slack_ns,0.006803
 ssa,max_delays_ns,11.0776
 ssa,period_ns,1.0776
-ssa,power_mw,83.2784
-ssa,setup_slack_ns,0.012211
+ssa,power_mw,83.3428
+ssa,setup_slack_ns,0.020172
 ssa,synth_cells,54688
-ssa,timed_endpoints,55649
-ssa,wire_length_um,702840
+ssa,timed_endpoints,55779
+ssa,wire_length_um,741720
 ssa_960,bench_cycles_per_shot,3.426
 ssa_960,bench_discarded_acks,0
 ssa_960,bench_longest_pause_cycles,2536
