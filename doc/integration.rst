@@ -11,16 +11,37 @@ ports are described in the Saddleback-SSA specification and interface descriptio
 State of the revisions
 ----------------------
 
-The 928 MHz revision is signed off: run SO5 on the layout of E6 ends SIGNOFF PASS, and every
-one of the project's own checks passes on it. The 960 MHz revision is made by three ECO rounds
-on that layout, which changed 7 instances (0.01%). It is signed off too: its full signoff run
-SV3 ends SIGNOFF PASS at 1,041.7 ps, and the project's own checks pass on its layout. Release
-1.0 is commit fbc2e63, from which ``signoff run --release`` passed on both revisions (runs RL1
-and RL2).
+Release 1.0 (commit fbc2e63) is signed off on the databases E6 (928 MHz) and V3 (960 MHz): runs
+SO5 and SV3 end SIGNOFF PASS, the project's own checks pass, and ``signoff run --release``
+passed on both (runs RL1 and RL2). A rebuild of its flow does not reproduce E6 and V3.
 
-Release 1.1 changes the pins, the scan chains and the hold buffers (below), and keeps the RTL,
-macros, outline, power grid, constraints and the structure of the clock tree. It is built and not
-yet signed off. The pins and chains described here are those of release 1.1.
+Release 1.1 changes the pins, the scan chains and the hold buffers, and keeps the RTL, macros,
+outline, power grid, constraints and the structure of the clock tree. Its databases (B11, flow
+of commit be9a1fa) are signed off by the project's signoff runs: SO14 on the 928 MHz layout ends
+SIGNOFF PASS, and SV14 on the 960 MHz layout ends SIGNOFF PASS too. A second build in a fresh clone gave the
+same databases and views. Its clean-checkout ``make signoff`` and its release runs have not been
+made yet, so release 1.0 remains the released state. The pins, chains and figures described
+here are those of release 1.1 unless a paragraph names release 1.0.
+
+Changes for integration in release 1.1
+--------------------------------------
+
+* Pins. Every pin has a new position, and each bus is in bit order along its edge (next
+  section). The pins stay on the same edges and layers as in release 1.0, and the edges keep
+  their interfaces, but ``clk_core`` moved from x 11.820 to the group of clocks, resets and
+  register port on the south edge. A top level placed for release 1.0 must route to the new
+  positions; the LEF of release 1.1 gives them.
+* Scan chains. The 16 chains keep their ports and their lengths (776 or 777 ``clk_core`` flops
+  in chains 0 to 14, the 88 ``clk_reg`` flops in chain 15), but which flop sits in which chain
+  and in what order is new, and follows the clock tree. Test patterns must be generated from the
+  netlist of release 1.1 (``ssa.v``); patterns for release 1.0 do not apply.
+* Timing, power and cells. Setup at SS is +20.2 ps at 928 MHz (run SO14) and +13.9 ps at 960 MHz (SV14), and the
+worst hold is +6.8 ps at FF. The block has 59,713 placed cells (64,645 in release 1.0), 1,091 of
+them hold buffers (6,097). Workload power is 83.3 mW at 928 MHz, 71.2 mW of it in the SRAMs, as
+in release 1.0. The clock tree's insertion delays are lower (table below), so a top level
+balanced to release 1.0 must be balanced again.
+* Views. The hand-off views are written as before, one corner to a session, and their content
+  follows the new layout; their names and kinds are unchanged.
 
 Pins
 ----
@@ -103,10 +124,11 @@ them from its own M9 or from bumps. The static IR drop limit of 2% is shared bet
 since their drops add.
 
 Power on the specification's sustained workload, as the signoff run estimates it at TT, is
-83.3 mW at 928 MHz (run SO5), 71.2 mW of it in the SRAMs, whose figure rests on their
-typical-only views. The block's own static IR drop is 0.54% (3.78 mV) in that run, taking 3 mW
-for each ``fakeram_256x128`` and 1 mW for the table. At 960 MHz the workload takes 84.8 mW, 72.3 mW of it in
-the SRAMs, and the static IR drop is 0.56% (3.91 mV) on VDD and 0.37% (2.6 mV) on VSS (run SV3).
+83.3 mW at 928 MHz (run SO14), 71.2 mW of it in the SRAMs, whose figure rests on their
+typical-only views. The block's own static IR drop is 0.34% (2.38 mV) on VDD and 0.37% (2.56 mV)
+on VSS in that run, taking 3 mW for each ``fakeram_256x128`` and 1 mW for the table. At 960 MHz
+the workload takes 84.8 mW, 72.3 mW in the SRAMs, and the static IR drop is 0.35% (2.46 mV) on VDD, 0.37% (2.60 mV) on VSS (run SV14). Release 1.0 took
+83.3 and 84.8 mW (runs SO5 and SV3).
 
 Clocks
 ------
@@ -118,11 +140,13 @@ level must deliver ``clk_core`` to the block's pin early by that mean insertion 
 against the decompressor's and the deflection sequencer's registers. The inputs are given 40%
 of the period and the outputs 50% (417 ps in and 521 ps out at 960 MHz), counted from that mean.
 
-The figures below are from the project's clock tree check on the extracted layout of the
-928 MHz revision (run E6). The 960 MHz revision has the same tree, since its rounds change no
-clock cell or clock wire, and its insertion delays are the same.
+The figures below are from the project's clock tree check (``make clock-tree``) on the
+extracted 928 MHz layout of release 1.1 (run B11, sixth attempt). The 960 MHz revision has the
+same tree, since its rounds change no clock cell or clock wire. In release 1.0 (run E6) the mean
+insertion of ``clk_core`` was 389.7, 301.0 and 252.4 ps at SS, TT and FF, and that of
+``clk_reg`` 173.1, 127.1 and 100.9 ps.
 
-.. list-table:: Clock arrival at the registers and SRAM clock pins, run E6
+.. list-table:: Clock arrival at the registers and SRAM clock pins, release 1.1
    :header-rows: 1
 
    * - Clock
@@ -134,39 +158,39 @@ clock cell or clock wire, and its insertion delays are the same.
    * - ``clk_core``
      - SS
      - 11,662
-     - 389.7
-     - 431.3
-     - 93.1
+     - 355.3
+     - 391.7
+     - 78.6
    * - ``clk_core``
      - TT
      - 11,662
-     - 301.0
-     - 336.9
-     - 73.9
+     - 269.2
+     - 299.5
+     - 60.6
    * - ``clk_core``
      - FF
      - 11,662
-     - 252.4
-     - 284.8
-     - 65.0
+     - 221.4
+     - 252.5
+     - 55.1
    * - ``clk_reg``
      - SS
      - 92
-     - 173.1
-     - 181.0
-     - 28.2
+     - 105.3
+     - 111.0
+     - 11.0
    * - ``clk_reg``
      - TT
      - 92
-     - 127.1
-     - 132.7
-     - 19.3
+     - 76.2
+     - 79.5
+     - 6.5
    * - ``clk_reg``
      - FF
      - 92
-     - 100.9
-     - 105.2
-     - 14.7
+     - 60.0
+     - 61.9
+     - 4.7
 
 The specification allows 108 ps of skew and 540 ps of insertion at every corner.
 
@@ -240,8 +264,8 @@ model would otherwise count the clock pin's driver into every arc. They include 
 derates and its clock uncertainty, so the top level should not apply its own derate to the
 block's arcs again.
 
-The block's worst hold slack is +5.9 ps at FF, in both modes and both revisions (runs SO5 and
-SV3), on an internal path. Its paths inside the block are not in the timing models, so a top
+The block's worst hold slack is +6.8 ps at FF at 928 MHz (run SO14) and +6.8 ps at FF at 960 MHz
+(run SV14), on an internal path (release 1.0: +5.9 ps). Its paths inside the block are not in the timing models, so a top
 level that times the block flat, with its own clock arrival and parasitics, has little hold
 margin inside the block and should run that check at FF rather than rely on the models.
 
@@ -255,9 +279,12 @@ Databases, scripts and run records
      - What it is
    * - ``build/ssa/6_route.odb``
      - Routed 928 MHz layout before the ECO stage, with its extraction ``6_route.spef``
-   * - ``build/ssa/6_eco.odb``, ``6_final.odb``
-     - The 928 MHz layout after its repair on extracted parasitics, filled. This is the frozen
-       database of the late change.
+   * - ``build/ssa/6_eco.odb``
+     - The 928 MHz layout after its repair on extracted parasitics, filled, with its extraction
+       ``6_eco.spef``
+   * - ``build/ssa/6_swap.odb``, ``6_final.odb``
+     - The ECO layout after the threshold swaps chosen on that extraction (listed in
+       ``6_swap.txt``). This is the frozen database of the late change.
    * - ``build/ssa960/eco_1.odb`` to ``eco_3.odb``
      - The 960 MHz layout after each ECO round, each with the extraction that the next round
        reads. ``6_final.odb`` is the last round's layout.
@@ -277,7 +304,8 @@ Databases, scripts and run records
 Open items
 ----------
 
-* Placement is not bit-exact between runs, so a rebuild by ``make signoff`` (run CB1) gives a
-  slightly different layout from the release databases E6 and V3, also signed off (setup at SS
-  +12.2 ps against +25.4 ps at 928 MHz).
+* Release 1.0's placement is not bit-exact between runs, so a rebuild of it gives a slightly
+  different layout from its release databases E6 and V3. The flow of release 1.1 repeats
+  exactly.
+* Release 1.1 has not had its clean-checkout ``make signoff`` or its release runs.
 * Figures that involve the SRAMs are estimates, since their views are typical only.

@@ -1,4 +1,4 @@
-Reproducible rebuild (runs RP1 to RP3)
+Reproducible rebuild (runs RP1 to RP4)
 ======================================
 
 Release 1.0 and its two clean rebuilds came from the same flow and differed: setup at SS of
@@ -68,5 +68,61 @@ working checkout and run A11 by ``make signoff`` in a fresh clone. Every databas
 both, from synthesis to the final stage of the 928 MHz revision, ``6_final.def`` included, and the
 CI run of commit 63a6e63 wrote the same placement (table in the record of the builds). The two
 later attempts, resumed from the ECO stage, again gave the same ECO databases in both builds. The
-GDS streams differ only in the time stamp of their header. The 960 MHz revision of release 1.1
-had not been built twice when this was written.
+GDS streams differ only in the time stamp of their header.
+
+Two builds of the release flow (run RP4)
+----------------------------------------
+
+The flow of release 1.1 (commit be9a1fa) was built twice. B11 ran in the working checkout, whose
+databases up to the route stage came from commit 101cb77 (the same scripts for those stages),
+and resumed from the ECO stage. C11 ran in a fresh clone with an empty build folder and an
+empty HOME, by ``make final views revision-960``: synthesis to route at commit e3c2790, the ECO
+stage at 3f701c2, and the threshold swap stage and later at be9a1fa (the commits between them
+change only the scripts of those later stages). Every database and view compared equal:
+
+.. list-table:: SHA-256 (first 12 digits), the same in B11 and C11
+   :header-rows: 1
+
+   * - Database or view
+     - B11 and C11
+   * - ``synth/1_2_yosys.v``
+     - 9e3d2532020b
+   * - ``2_floorplan.odb``
+     - e2493ba9f24f
+   * - ``3_pdn.odb``
+     - 0c8bd66ceaf8
+   * - ``4_place.odb``
+     - a94e7448f441
+   * - ``5_cts.odb``
+     - ca7ece016718
+   * - ``5_1_grt.odb``
+     - 0f9575202935
+   * - ``6_route.odb``
+     - 420a4dace32c
+   * - ``6_eco.odb``
+     - cfff9fdd7f64
+   * - ``6_swap.odb``, ``6_final.odb``
+     - 342b3112d140
+   * - ``6_final.def``
+     - 60c0a2a2f158
+   * - ``6_final.v``, ``views/ssa.v``
+     - 6f3d54d2e3de
+   * - ``views/ssa.lef``
+     - 60dc3e89c08b
+   * - ``views/ssa_slow.lib``, ``ssa_typical.lib``, ``ssa_fast.lib``
+     - 29546927dd47, ed45e1ebc937, dc0a28d87336
+   * - ``views/ssa_func.sdc``, ``ssa_shift.sdc``
+     - e82f753e948e, 8492a9742802
+   * - 960 MHz: ``eco_1.odb``
+     - 2e9215baa47c
+   * - 960 MHz: ``eco_2.odb``, ``eco_3.odb``, ``6_final.odb``
+     - 2d3f6f4f1921
+   * - 960 MHz: ``6_final.def``
+     - d97f5d55dad3
+   * - 960 MHz: ``6_final.v``
+     - 9806140ad618
+
+The SPEF files (``6_route.spef``, ``6_eco.spef``, ``views/ssa.spef``) differ only in the date line of
+their header. The GDS streams of both revisions have the same records in the same order, and
+differ only in the time stamps of their library and structure headers (172 and 174 records).
+The 960 MHz rounds changed 20 instances in both builds.

@@ -443,3 +443,73 @@ Run table
      - 0 router markers
      - 59,700 cells, 1,091 of them hold buffers
      - ``release_1.1_build.rst``
+   * - SO11
+     - e3c2790, B11 attempt 4 (928 MHz)
+     - signoff run with ``--record``
+     - +16.46 ps
+     - 0
+     - +3.5 ps
+     - 0
+     - FAIL electrical: 7 pins over the slew limit
+     - 59,700 cells, 83.34 mW
+     - ``release_1.1_build.rst``
+   * - B11, C11 (attempt 5)
+     - 3f701c2, resumed from the ECO stage (C11: fresh clone, empty build folder)
+     - 928 MHz revision to the views; identical ECO databases
+     - -22.3 ps extracted at SS (SO12)
+     - -22.3 ps
+     - +8.1 ps on the ECO estimate
+     - 0
+     - 0 router markers
+     - 59,713 cells
+     - ``release_1.1_build.rst``
+   * - SO12
+     - 3f701c2, B11 attempt 5
+     - signoff run, stopped after ``slack``
+     - -22.29 ps, one endpoint
+     - -22.29 ps
+     - 
+     - 0
+     - electrical passes
+     - 
+     - ``release_1.1_build.rst``
+   * - SO13
+     - 9f0d3a1, swap stage in the resizer's session
+     - signoff run, stopped after ``lvs``
+     - 
+     - 
+     - 
+     - 
+     - FAIL lvs: the 6 nets of the swapped cell open
+     - 
+     - ``release_1.1_build.rst``
+   * - B11, C11 (attempt 6)
+     - be9a1fa, from the ECO layout
+     - both revisions to the views; identical databases in both builds (RP4)
+     - +20.17 ps extracted at SS after 1 threshold swap
+     - 0
+     - +6.80 ps
+     - 0
+     - 0 router markers
+     - 59,713 cells, 1,091 hold buffers
+     - ``release_1.1_build.rst``, ``reproducibility.rst``
+   * - SO14
+     - be9a1fa, B11 attempt 6 (928 MHz)
+     - signoff run with ``--record``: SIGNOFF PASS, 28 passed
+     - +20.2 ps (SS)
+     - 0
+     - +6.8 ps (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - 59,713 cells, 83.34 mW (71.18 in the SRAMs)
+     - ``release_1.1.rst``
+   * - V13, SV14
+     - be9a1fa, rounds on B11 attempt 6 (960 MHz)
+     - 960 MHz rounds and signoff run with ``--record``: SIGNOFF PASS, 29 passed
+     - +13.9 ps (SS)
+     - 0
+     - +6.8 ps at FF
+     - 0
+     - DRC, LVS and routing pass
+     - 20 instances changed (0.033%), 84.84 mW (72.30 in the SRAMs)
+     - ``release_1.1.rst``

@@ -32,17 +32,17 @@ ssa_960,bench_r2_segment3_cycles_per_shot,1.015
 ssa_960,bench_r8_touching_pairs,6
 ssa_960,bench_resets_with_output,21
 ssa_960,bench_touching_pairs,2
-ssa_960,cell_area_um2,10073.7
-ssa_960,changed_cells_pct,0.0510299
+ssa_960,cell_area_um2,9576.99
+ssa_960,changed_cells_pct,0.0334935
 ssa_960,core_area_um2,47656.3
 ssa_960,die_area_um2,49614
 ssa_960,excepted_endpoints,310
 ssa_960,exceptions,17
-ssa_960,hold_slack_ns,0.005161
+ssa_960,hold_slack_ns,0.006803
 ssa_960,max_delays_ns,11.0417
 ssa_960,period_ns,1.0417
-ssa_960,power_mw,84.7712
-ssa_960,setup_slack_ns,0.010235
+ssa_960,power_mw,84.8384
+ssa_960,setup_slack_ns,0.013866
 ssa_960,synth_cells,54688
-ssa_960,timed_endpoints,55649
-ssa_960,wire_length_um,702836
+ssa_960,timed_endpoints,55779
+ssa_960,wire_length_um,741740

@@ -2,7 +2,7 @@ read_db $::env(DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# 1000 flavor swaps, 1000 resizes, 600 new cells and 400 removed cells, 4.6% of the design
+# 1000 flavor swaps, 1000 resizes, 600 new cells and 400 removed cells: 3,000 changes
 set swaps 0
 set resizes 0
 set removals 0

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# The change count passes the frozen database against itself and fails a copy with 4.6% of
-# its cells changed, counting each kind of change exactly.
+# The change count passes the frozen database against itself and fails a copy with 3,000 of
+# its cells changed (4.6% of release 1.0's design, 5.0% of release 1.1's), counting each kind
+# of change exactly. With --max-percent 6 the same copy passes, which holds for any design
+# above 50,000 cells.
 # usage: tests/eco_count/run.sh DB
 set -uo pipefail
 
@@ -19,7 +21,7 @@ DB=$db OUT=$work/changed.odb openroad -threads 1 -no_splash -exit "$root/tests/e
   > "$work/mutate.log" 2>&1 || { cat "$work/mutate.log"; echo "FAIL: changed copy not written"; exit 1; }
 count "$work/changed.odb" > "$work/changed.log" 2>&1
 changed=$?
-count "$work/changed.odb" --max-percent 5 > "$work/limit.log" 2>&1
+count "$work/changed.odb" --max-percent 6 > "$work/limit.log" 2>&1
 limit=$?
 
 grep -E '^(PASS|FAIL)' "$work/same.log" "$work/changed.log" "$work/limit.log"
