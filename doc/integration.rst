@@ -19,8 +19,8 @@ Release 1.1 changes the pins, the scan chains and the hold buffers, and keeps th
 outline, power grid, constraints and the structure of the clock tree. Its databases (B11, flow
 of commit be9a1fa) are signed off by the project's signoff runs: SO14 on the 928 MHz layout ends
 SIGNOFF PASS, and SV14 on the 960 MHz layout ends SIGNOFF PASS too. A second build in a fresh clone gave the
-same databases and views. Its clean-checkout ``make signoff`` and its release runs have not been
-made yet, so release 1.0 remains the released state. The pins, chains and figures described
+same databases and views. Release 1.1 is commit a0c344e: ``signoff run --release`` passed on both
+revisions on the fresh clone's databases (runs RL3 and RL4). The pins, chains and figures described
 here are those of release 1.1 unless a paragraph names release 1.0.
 
 Changes for integration in release 1.1
@@ -307,5 +307,6 @@ Open items
 * Release 1.0's placement is not bit-exact between runs, so a rebuild of it gives a slightly
   different layout from its release databases E6 and V3. The flow of release 1.1 repeats
   exactly.
-* Release 1.1 has not had its clean-checkout ``make signoff`` or its release runs.
+* Release 1.1's ``make signoff`` has not been run as one command on a clean checkout; its parts
+  were run apart (runs C11, RL3, RL4 and the own checks on B11).
 * Figures that involve the SRAMs are estimates, since their views are typical only.

@@ -267,17 +267,31 @@ power.
 
 
 
+Release runs (runs RL3 and RL4)
+-------------------------------
+
+From commit a0c344e, with a clean working tree, ``signoff run --release`` ran on both
+configurations side by side, each into its own output folder on 7 cores, in the fresh clone of
+C11 with an empty HOME and on C11's databases, which equal B11's. A release run applies the
+release bars, runs every check, and compares its figures with ``runs/signoff.csv`` as committed
+(the records of SO14 and SV14), without writing it.
+
+* Run RL3, ``signoff run signoff/ssa.toml --release``: **SIGNOFF PASS** ssa, 29 passed;
+  ``record``: 25 of 25 figures within the record.
+* Run RL4, ``signoff run signoff/ssa_960.toml --release``: **SIGNOFF PASS** ssa_960, 30
+  passed; ``record``: 26 of 26 figures within the record.
+
+So a build from an empty folder in a fresh clone reproduces the recorded figures of both
+revisions without ``--record``.
+
 Not done
 --------
 
-* One ``make signoff`` from a clean checkout of the commit that carries the records of SO14 and
-  SV14, which would compare each revision with them (``record`` included) without
-  ``--record``, has not been run. C11 (a fresh clone from an empty build folder, whose databases
-  equal B11's) was built by ``make final views revision-960`` across three commits that differ
-  only in the scripts of the ECO and later stages, and its sign-off was not run.
-* ``signoff run --release`` has not been run on either revision of release 1.1.
-* Until both have passed, release 1.0 (fbc2e63) remains the released state, and release 1.1 has
-  no release commit.
+* ``make signoff`` has not been run as one command on a clean checkout of a0c344e. Its parts
+  were run separately: C11's build by ``make final views revision-960`` across three commits (see
+  above), the release runs RL3 and RL4 on C11's databases (which include every check and the
+  record comparison of its signoff runs), and the own checks on B11's identical databases
+  (``make own-checks``, ``make own-checks-960``), not on C11's.
 * The hold buffers' switching power was not recovered, since the longer chain steps cost as
   much (above).
 

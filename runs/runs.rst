@@ -513,3 +513,13 @@ Run table
      - DRC, LVS and routing pass
      - 20 instances changed (0.033%), 84.84 mW (72.30 in the SRAMs)
      - ``release_1.1.rst``
+   * - RL3, RL4
+     - a0c344e, clean tree, fresh clone C11 and its databases
+     - ``signoff run --release`` on both revisions: SIGNOFF PASS, 29 and 30 passed, record 25 of 25 and 26 of 26
+     - +20.2 and +13.9 ps (SS)
+     - 0
+     - +6.8 ps (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - as SO14 and SV14
+     - ``release_1.1.rst``

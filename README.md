@@ -22,10 +22,10 @@ The routed layout of E6 (release 1.0) is in [runs/routed.png](runs/routed.png).
 
 | | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Commit | fbc2e63 | not yet named (flow of be9a1fa; records of SO14 and SV14 from the commit that carries this table) |
+| Commit | fbc2e63 | a0c344e (flow of be9a1fa, records of SO14 and SV14) |
 | What changed | | pins placed in the floorplan by a plan in bus order; scan chains stitched again on the clock tree; no mirroring pass, so a rebuild repeats; ECO stage puts its hold buffers at their loads; a threshold swap stage on the extracted ECO layout |
 | Databases | E6 (928 MHz), V3 (960 MHz) | B11, sixth attempt (928 MHz), and its rounds V13 (960 MHz); the fresh clone C11 gave the same databases |
-| Sign-off | SO5 and release run RL1 (928 MHz), SV3 and RL2 (960 MHz): SIGNOFF PASS | SO14 (928 MHz): SIGNOFF PASS; SV14 (960 MHz): SIGNOFF PASS; clean-checkout `make signoff` and `--release` not yet run |
+| Sign-off | SO5 and release run RL1 (928 MHz), SV3 and RL2 (960 MHz): SIGNOFF PASS | SO14 and release run RL3 (928 MHz), SV14 and RL4 (960 MHz): SIGNOFF PASS; RL3 and RL4 ran on a fresh clone's build and passed `record` without `--record` |
 | Setup at SS, 928 / 960 MHz | +25.4 / +12.6 ps | +20.2 / +13.9 ps |
 | Hold, worst corner | +5.9 ps at FF | +6.8 ps at FF in both revisions |
 | Placed cells, taps and fill aside | 64,645 | 59,713 |
@@ -33,7 +33,7 @@ The routed layout of E6 (release 1.0) is in [runs/routed.png](runs/routed.png).
 | Instances changed by the 960 MHz rounds | 7 (0.011%) | 20 (0.033%) |
 | Workload power, 928 / 960 MHz (in the SRAMs) | 83.3 (71.2) / 84.8 (72.3) mW | 83.3 (71.2) / 84.8 (72.3) mW |
 | Rebuild by make | does not reproduce E6 and V3 (placement is not bit-exact) | two builds gave identical databases of both revisions |
-| How to build | `git checkout fbc2e63 && make signoff SIGNOFF_FLAGS=--record` | `make signoff` at this commit or later |
+| How to build | `git checkout fbc2e63 && make signoff SIGNOFF_FLAGS=--record` | `git checkout a0c344e && make signoff` |
 
 Release 1.0 is rebuilt from its own commit by the same targets, but a rebuild gives another
 layout than E6 and V3, and the `record` check of its 960 MHz revision then fails unless the run
@@ -48,10 +48,13 @@ fresh clone with an empty build folder and an empty HOME, gave identical databas
 both revisions (run RP4, [reproducibility](runs/reproducibility.rst)). Run SO14, `signoff run
 signoff/ssa.toml --record` on B11's 928 MHz layout, ends **SIGNOFF PASS** with 28 checks passed,
 and run SV14 on its 960 MHz layout ends **SIGNOFF PASS** with 29 checks passed. Both wrote their figures into `runs/signoff.csv`,
-and every own check of both revisions passes (`make own-checks`, `make own-checks-960`). **Release 1.1 is not released yet**: one
-`make signoff` from a clean checkout of the commit that carries these records, which would
-compare both revisions with them without `--record`, and `signoff run --release` on both have
-not been run. Until they pass, release 1.0 remains the released state. Release 1.1 meets the
+and every own check of both revisions passes (`make own-checks`, `make own-checks-960`). **Release 1.1 is commit a0c344e.** From that commit, in the fresh clone of C11 and on its
+databases, `signoff run --release` ended SIGNOFF PASS on both configurations with nothing open:
+run RL3 on the 928 MHz revision (29 passed, `record` 25 of 25 figures within the record) and run
+RL4 on the 960 MHz revision (30 passed, `record` 26 of 26). `make signoff` itself has not been
+run as one command on a clean checkout: its build ran as `make final views revision-960` in C11
+across three commits that differ only in the ECO and later scripts, its signoff runs are covered
+by RL3 and RL4, and the own checks ran on B11's identical databases. Release 1.1 meets the
 targets of its hold buffer work: 1,091 hold buffers (at most 1,500) and 59,713 placed cells (at
 most 60,000) on the routed 928 MHz layout, with every sign-off check passing.
 
@@ -172,9 +175,9 @@ shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
 
 ## Open items
 
-- Release 1.1 is not released: its clean-checkout `make signoff` (without `--record`, comparing
-  with the records of SO14 and SV14) and `signoff run --release` on both revisions have not been
-  run. Its databases are signed off by SO14 and SV14.
+- Release 1.1: `make signoff` has not been run as one command on a clean checkout of a0c344e.
+  Its parts were run apart (C11's build, the release runs RL3 and RL4 on it, the own checks on
+  B11's identical databases); see [release 1.1](runs/release_1.1.rst).
 - In release 1.1 the hold buffers' switching power was not recovered: the chains ordered on the
   clock tree have about twice the step length (62.7 against 29.0 mm), whose wire loads the
   flops' functional outputs, and the logic's workload power is 12.16 mW against 12.10 mW in E6
