@@ -20,7 +20,11 @@ outline, power grid, constraints and the structure of the clock tree. Its databa
 of commit be9a1fa) are signed off by the project's signoff runs: SO14 on the 928 MHz layout ends
 SIGNOFF PASS, and SV14 on the 960 MHz layout ends SIGNOFF PASS too. A second build in a fresh clone gave the
 same databases and views. Release 1.1 is commit a0c344e: ``signoff run --release`` passed on both
-revisions on the fresh clone's databases (runs RL3 and RL4). The pins, chains and figures described
+revisions on the fresh clone's databases (runs RL3 and RL4), and one ``make signoff`` of that
+commit from a clean checkout with an empty build folder (run CB2) built both revisions to the same
+databases and views, ended SIGNOFF PASS for both with ``record`` compared, and passed every own
+check. A build of the release commit therefore gives the databases that were signed off.
+The pins, chains and figures described
 here are those of release 1.1 unless a paragraph names release 1.0.
 
 Changes for integration in release 1.1
@@ -307,6 +311,4 @@ Open items
 * Release 1.0's placement is not bit-exact between runs, so a rebuild of it gives a slightly
   different layout from its release databases E6 and V3. The flow of release 1.1 repeats
   exactly.
-* Release 1.1's ``make signoff`` has not been run as one command on a clean checkout; its parts
-  were run apart (runs C11, RL3, RL4 and the own checks on B11).
 * Figures that involve the SRAMs are estimates, since their views are typical only.

@@ -284,14 +284,34 @@ release bars, runs every check, and compares its figures with ``runs/signoff.csv
 So a build from an empty folder in a fresh clone reproduces the recorded figures of both
 revisions without ``--record``.
 
+Clean-checkout ``make signoff`` (run CB2)
+-----------------------------------------
+
+Run CB2 ran ``make signoff`` as one command on a fresh clone of the release commit a0c344e (clean
+working tree), with an empty build folder and an empty HOME, on the otherwise idle 15-core
+machine (the environment held only PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE, HOME and LANG). It
+built both revisions, ran both signoff runs without ``--record`` and every own check of both
+revisions, and exited with status 0 after 5 h 18 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS ssa_960: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       26 of 26 items passed
+   928 MHz revision (build/ssa): signoff and own checks pass
+   960 MHz revision (build/ssa960): signoff and own checks pass
+
+The time went to synthesis up to the views of the 928 MHz revision (2 h 23 min: 1 h 2 min in the
+route stage, 42 min in the ECO stage), the 960 MHz rounds, final stage and views (51 min), the
+928 MHz signoff run (42 min) and own checks (16 min), and the 960 MHz signoff run (48 min) and own
+checks (15 min). Its figures equal those of SO14 and SV14: setup at SS +20.2 ps at 928 MHz and
++13.9 ps at 960 MHz, hold +6.8 ps, 83.34 and 84.84 mW on the workload. Every database and view
+compared in ``reproducibility.rst`` has the same SHA-256 sum as in B11 and C11, so the databases that the
+record describes are the ones that a clean checkout builds.
+
 Not done
 --------
 
-* ``make signoff`` has not been run as one command on a clean checkout of a0c344e. Its parts
-  were run separately: C11's build by ``make final views revision-960`` across three commits (see
-  above), the release runs RL3 and RL4 on C11's databases (which include every check and the
-  record comparison of its signoff runs), and the own checks on B11's identical databases
-  (``make own-checks``, ``make own-checks-960``), not on C11's.
 * The hold buffers' switching power was not recovered, since the longer chain steps cost as
   much (above).
-

@@ -126,3 +126,12 @@ The SPEF files (``6_route.spef``, ``6_eco.spef``, ``views/ssa.spef``) differ onl
 their header. The GDS streams of both revisions have the same records in the same order, and
 differ only in the time stamps of their library and structure headers (172 and 174 records).
 The 960 MHz rounds changed 20 instances in both builds.
+
+A third build in one command (run CB2)
+--------------------------------------
+
+Run CB2 is one ``make signoff`` of the release commit a0c344e in a fresh clone, from an empty
+build folder with an empty HOME, so every stage ran at one commit (the record of the run is in
+``release_1.1.rst``). Each database and view of the table above, from ``synth/1_2_yosys.v`` to
+the 960 MHz ``6_final.v`` and both revisions' Liberty views, has the same SHA-256 sum in CB2 as
+in B11 and C11. The 960 MHz rounds changed the same 20 instances.

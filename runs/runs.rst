@@ -523,3 +523,14 @@ Run table
      - DRC, LVS and routing pass
      - as SO14 and SV14
      - ``release_1.1.rst``
+   * - CB2
+     - a0c344e (release 1.1), fresh clone, empty build folder and HOME
+     - ``make signoff`` as one command: both revisions built, SIGNOFF PASS for ssa (29, record 25
+       of 25) and ssa_960 (30, record 26 of 26), own checks of both pass, exit status 0
+     - +20.2 ps, +13.9 ps (SS)
+     - 0
+     - +6.8 ps (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - databases equal B11's and C11's; 5 h 18 min
+     - ``release_1.1.rst``, ``reproducibility.rst``

@@ -25,14 +25,14 @@ The routed layout of E6 (release 1.0) is in [runs/routed.png](runs/routed.png).
 | Commit | fbc2e63 | a0c344e (flow of be9a1fa, records of SO14 and SV14) |
 | What changed | | pins placed in the floorplan by a plan in bus order; scan chains stitched again on the clock tree; no mirroring pass, so a rebuild repeats; ECO stage puts its hold buffers at their loads; a threshold swap stage on the extracted ECO layout |
 | Databases | E6 (928 MHz), V3 (960 MHz) | B11, sixth attempt (928 MHz), and its rounds V13 (960 MHz); the fresh clone C11 gave the same databases |
-| Sign-off | SO5 and release run RL1 (928 MHz), SV3 and RL2 (960 MHz): SIGNOFF PASS | SO14 and release run RL3 (928 MHz), SV14 and RL4 (960 MHz): SIGNOFF PASS; RL3 and RL4 ran on a fresh clone's build and passed `record` without `--record` |
+| Sign-off | SO5 and release run RL1 (928 MHz), SV3 and RL2 (960 MHz): SIGNOFF PASS | SO14 and release run RL3 (928 MHz), SV14 and RL4 (960 MHz): SIGNOFF PASS; run CB2, one clean-checkout `make signoff` of a0c344e: SIGNOFF PASS for both revisions, `record` passed without `--record`, every own check passed |
 | Setup at SS, 928 / 960 MHz | +25.4 / +12.6 ps | +20.2 / +13.9 ps |
 | Hold, worst corner | +5.9 ps at FF | +6.8 ps at FF in both revisions |
 | Placed cells, taps and fill aside | 64,645 | 59,713 |
 | Hold buffers | 6,097 | 1,091 |
 | Instances changed by the 960 MHz rounds | 7 (0.011%) | 20 (0.033%) |
 | Workload power, 928 / 960 MHz (in the SRAMs) | 83.3 (71.2) / 84.8 (72.3) mW | 83.3 (71.2) / 84.8 (72.3) mW |
-| Rebuild by make | does not reproduce E6 and V3 (placement is not bit-exact) | two builds gave identical databases of both revisions |
+| Rebuild by make | does not reproduce E6 and V3 (placement is not bit-exact) | three builds (B11, C11, CB2) gave identical databases of both revisions |
 | How to build | `git checkout fbc2e63 && make signoff SIGNOFF_FLAGS=--record` | `git checkout a0c344e && make signoff` |
 
 Release 1.0 is rebuilt from its own commit by the same targets, but a rebuild gives another
@@ -40,21 +40,22 @@ layout than E6 and V3, and the `record` check of its 960 MHz revision then fails
 writes its own record (`SIGNOFF_FLAGS=--record`, below). Release 1.1 repeats exactly, so `make
 signoff` compares each revision with the figures that its signoff runs recorded in
 `runs/signoff.csv`. Both releases build from an empty `build/` folder. A `make signoff` of release
-1.0's flow took 3 h 38 min on an idle machine; release 1.1's has not been timed in one piece.
+1.0's flow took 3 h 38 min on an idle machine, and one of release 1.1 took 5 h 18 min (run CB2).
 
 **Release 1.1** (record: [release 1.1](runs/release_1.1.rst), with the builds in
 [runs/release_1.1_build.rst](runs/release_1.1_build.rst)). Its flow is that of commit be9a1fa. Two builds of it, B11 in the working checkout and C11 in a
 fresh clone with an empty build folder and an empty HOME, gave identical databases and views of
 both revisions (run RP4, [reproducibility](runs/reproducibility.rst)). Run SO14, `signoff run
 signoff/ssa.toml --record` on B11's 928 MHz layout, ends **SIGNOFF PASS** with 28 checks passed,
-and run SV14 on its 960 MHz layout ends **SIGNOFF PASS** with 29 checks passed. Both wrote their figures into `runs/signoff.csv`,
-and every own check of both revisions passes (`make own-checks`, `make own-checks-960`). **Release 1.1 is commit a0c344e.** From that commit, in the fresh clone of C11 and on its
-databases, `signoff run --release` ended SIGNOFF PASS on both configurations with nothing open:
-run RL3 on the 928 MHz revision (29 passed, `record` 25 of 25 figures within the record) and run
-RL4 on the 960 MHz revision (30 passed, `record` 26 of 26). `make signoff` itself has not been
-run as one command on a clean checkout: its build ran as `make final views revision-960` in C11
-across three commits that differ only in the ECO and later scripts, its signoff runs are covered
-by RL3 and RL4, and the own checks ran on B11's identical databases. Release 1.1 meets the
+and run SV14 on its 960 MHz layout ends **SIGNOFF PASS** with 29 checks passed. Both wrote their
+figures into `runs/signoff.csv`. **Release 1.1 is commit a0c344e and is signed off.** Run CB2,
+one `make signoff` of that commit in a fresh clone with an empty build folder and an empty HOME,
+built both revisions, ended **SIGNOFF PASS** for `ssa` (29 passed, `record` 25 of 25 figures
+within the record) and for `ssa_960` (30 passed, `record` 26 of 26), passed every own check of both revisions,
+and exited with status 0 after 5 h 18 min. Its databases and views have the same SHA-256 sums as B11's and C11's. From
+the same commit, on C11's databases, `signoff run --release` ended SIGNOFF PASS on both
+configurations with nothing open: run RL3 on the 928 MHz revision (29 passed, `record` 25 of 25)
+and run RL4 on the 960 MHz revision (30 passed, `record` 26 of 26). Release 1.1 meets the
 targets of its hold buffer work: 1,091 hold buffers (at most 1,500) and 59,713 placed cells (at
 most 60,000) on the routed 928 MHz layout, with every sign-off check passing.
 
@@ -158,11 +159,11 @@ pytest runs the model's tests.
 
 `build/` may be a link to a cache folder. Every stage is remade when the content of its inputs
 changes. `make test` took 22 minutes in CI on 15 cores at commit a7cfa18 (28 at 2422cd1, beside other runs) (`.ci/run` runs its
-steps side by side; the placement chain bounds it). One `make signoff` from an empty build
-folder took 5 h 47 min in run CB1, beside other runs: 2 h 52 min to the views of the 928 MHz
-revision (1 h 24 min in the route stage, 42 min in the ECO stage), 58 min for the 960 MHz rounds
-and views, and about 50 minutes for each signoff run and 5 to 16 minutes for each revision's own
-checks.
+steps side by side; the placement chain bounds it). One `make signoff` of release 1.1 from an
+empty build folder took 5 h 18 min in run CB2 on an otherwise idle machine: 2 h 23 min to the views
+of the 928 MHz revision (1 h 2 min in the route stage, 42 min in the ECO stage), 51 min for the
+960 MHz rounds and views, 42 and 48 min for the two signoff runs, and 16 min and 15 min for each
+revision's own checks. The detailed router reported up to 17.5 GB of memory in that run.
 
 The project's own checks, run by `make signoff`, cover what the signoff command does not
 measure: the four-state simulation, utilization, aspect and the M7 reservation with the routed
@@ -175,9 +176,6 @@ shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
 
 ## Open items
 
-- Release 1.1: `make signoff` has not been run as one command on a clean checkout of a0c344e.
-  Its parts were run apart (C11's build, the release runs RL3 and RL4 on it, the own checks on
-  B11's identical databases); see [release 1.1](runs/release_1.1.rst).
 - In release 1.1 the hold buffers' switching power was not recovered: the chains ordered on the
   clock tree have about twice the step length (62.7 against 29.0 mm), whose wire loads the
   flops' functional outputs, and the logic's workload power is 12.16 mW against 12.10 mW in E6
