@@ -35,6 +35,7 @@ include flow/stages.mk
 include flow/backend.mk
 include flow/views.mk
 include flow/eco960.mk
+include eco/m1/m1.mk
 
 # functional checks
 model:
@@ -65,19 +66,15 @@ early: $(BUILD_DIR)/4_place.odb
 check-floorplan-test: $(BUILD_DIR)/4_place.odb
 	DB=$(BUILD_DIR)/4_place.odb NETLIST=$(NETLIST) bash tests/floorplan_check/run.sh
 
-# sign-off of both revisions
+# sign-off of the three revisions
 # The signoff command runs every check of each configuration. The project's own checks cover
-# the targets that it does not measure. Every part always runs, the state of each revision is
-# printed at the end, and any failure fails the target.
-signoff: final views revision-960
-	@base=pass; late=pass; \
-	signoff run signoff/ssa.toml --out $(SIGNOFF_OUT)/ssa -j 8 $(SIGNOFF_FLAGS) || base=fail; \
-	$(MAKE) --no-print-directory own-checks || base=fail; \
-	signoff run signoff/ssa_960.toml --out $(SIGNOFF_OUT)/ssa_960 -j 8 $(SIGNOFF_FLAGS) || late=fail; \
-	$(MAKE) --no-print-directory own-checks-960 || late=fail; \
-	echo "928 MHz revision (build/ssa): signoff and own checks $$base"; \
-	echo "960 MHz revision (build/ssa960): signoff and own checks $$late"; \
-	[ $$base = pass ] && [ $$late = pass ]
+# the targets that it does not measure. The signoff run and own checks of a revision go beside
+# the build of the next revision, two jobs at a time (flow/signoff.mk). Every part always runs,
+# the state of each revision is printed at the end, and any failure fails the target.
+include flow/signoff.mk
+
+signoff:
+	$(call signoff_revisions,ssa ssa_960 ssa_960_m1,revision-m1 revision-960,SIGNOFF_CHAINS=1)
 
 # the 960 MHz revision: ECO rounds on the routed 928 MHz database, final stage and views
 REVISION_960_ENV := CLK_CORE_PERIOD=$(ECO960_PERIOD)
@@ -88,17 +85,12 @@ $(ECO960_STAMPS)/eco_0_spef: | $(BUILD_DIR)/6_final.gds
 revision-960: $(ECO960_DIR)/6_final.gds
 	$(REVISION_960_ENV) $(MAKE) --no-print-directory -f flow/views.mk BUILD_DIR=$(ECO960_DIR) views
 
-signoff-base: final views
-	@status=0; \
-	signoff run signoff/ssa.toml --out $(SIGNOFF_OUT)/ssa -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+# one revision, its signoff run beside its own checks
+signoff-base:
+	$(call signoff_revisions,ssa)
 
-signoff-960: revision-960
-	@status=0; \
-	signoff run signoff/ssa_960.toml --out $(SIGNOFF_OUT)/ssa_960 -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-960 || status=1; \
-	exit $$status
+signoff-960:
+	$(call signoff_revisions,ssa_960)
 
 own-checks:
 	@failed=""; \

@@ -221,6 +221,28 @@ with no idle shot clock. Over a sustained workload the block delivers a shot eve
 better, well ahead of the column's one shot per eight cycles, so the buffer refills between
 pauses.
 
+Output hold for calibration (``ssa_960_m1``)
+--------------------------------------------
+
+Revision ``ssa_960_m1`` is the 960 MHz revision with an output hold, made by a metal-only change
+on its routed database. It lets the column calibrate its beam between segments with no shot of
+the block waiting to be exposed. The host takes these steps:
+
+#. Write 1 to ``CONTROL`` (0x01C). No segment commits after the write's acknowledge, and a
+   segment that committed before it is still sent in full.
+#. Read ``STATUS`` until bit 2 reads 0. Every word of the last committed segment has then been
+   accepted by the deflection sequencer.
+#. Wait until the sequencer's own buffer has drained, by its empty status or for its depth times
+   the shot period. With the 384 shots of the previous section at 120 MHz that is 3.2 us, and
+   shots accepted at the port can stay queued in the sequencer for that long.
+#. Calibrate.
+#. Write 0 to ``CONTROL``. The stream goes on with the next segment, with nothing lost or repeated.
+
+The block keeps taking figures during the hold until three segments wait behind it, one at the
+commit point and two in the sort buffers, and then holds ``fig_ready`` low, so the decompressor
+must accept a stall as long as the calibration. The pause limit of the sequencer buffering above
+applies with the bit at 0. A core reset clears the bit, and a register port reset leaves it set.
+
 Scan and test
 -------------
 

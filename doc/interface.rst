@@ -161,6 +161,21 @@ segment is sent completely before any word of the next one. With ``shot_ready`` 
 shots of a segment leave at one per cycle, with short gaps where the sub-field changes. The
 longest pause between segments is given in the specification's "Output pause" section.
 
+Output hold
+-----------
+
+Revision ``ssa_960_m1`` holds the shot stream at a segment boundary while ``HOLD_OUTPUT``
+(``CONTROL[0]``, address 0x01C) is 1. The revisions ``ssa`` and ``ssa_960`` have no ``CONTROL``,
+and the address reads 0 there like any unmapped one. The hold and its commit point are defined in
+the specification's "Output hold" section.
+
+After the write that sets the bit has been acknowledged, no further segment commits. The
+segments committed before it are sent in full, at the pace of ``shot_ready``, and ``STATUS[2]``
+stays 1 until the last of their words has been accepted at the shot port. From then on
+``shot_valid`` stays low until the bit is cleared, and the stream then goes on with the next
+segment, its marker first if one is due. ``fig_ready`` may fall during a long hold, once the sort
+buffers are full. The bit is cleared by ``rst_core_n`` and kept through ``rst_reg_n``.
+
 Register port
 -------------
 
@@ -188,6 +203,9 @@ Requests that meet
      - The write applies to a segment whose last pass starts after the write has been performed in
        the core, and otherwise to the next one. A segment never uses a mix of old and new values,
        so its table equals the one computed with either the old or the new setting.
+   * - ``HOLD_OUTPUT`` set in the ``clk_core`` cycle in which a segment commits
+     - The segment is either sent in full or held in full. No segment commits after the write's
+       ``reg_ack``.
    * - ``SUBFIELD`` read while a last pass is running
      - The read waits until the pass has ended and returns the new segment's entry.
    * - ``SUBFIELD`` read while the interleaver reads the table

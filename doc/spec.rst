@@ -318,6 +318,37 @@ cycles: up to 2,048 cycles of records in the last pass, the tree's latency and g
 600 cycles of order computation and the first table and queue reads. The integration notes give
 the sequencer buffering that covers it.
 
+Output hold
+~~~~~~~~~~~
+
+Revision ``ssa_960_m1`` can hold the shot output between segments, so that the column can
+calibrate its beam. The hold acts at the commit of a segment, the cycle in which the interleaver
+takes the segment from the sequencer. A segment commits once its last pass has written the queue
+and the table, and its order computation follows, so a segment commits well before its first word
+leaves and a hold that arrives after commit waits for the whole segment.
+
+While ``HOLD_OUTPUT`` (``CONTROL[0]``) is 1, a segment that has not committed waits at the commit
+point with its field-change marker, and a committed segment is sent in full. A write of the bit
+acts from the first ``clk_core`` edge after it reaches the register file, so a segment that
+commits in that cycle may be sent or held, and no segment commits after the write's ``reg_ack``.
+When the bit is cleared, output resumes with the waiting segment, and the stream is the one that
+the block sends without a hold, with no word lost, repeated or reordered.
+
+The input side goes on during a hold as far as the sort buffers allow. One segment waits at the
+commit point in the output queue, the next in the merge engine before its last pass and a third
+in the other sort buffer, and ``fig_ready`` then stays low until the bit is cleared. The pause
+limit of the previous section holds with ``HOLD_OUTPUT`` at 0. A core reset clears the bit along
+with every segment in flight, and a register-port reset leaves it.
+
+In the RTL the sequencer keeps ``out_start`` high while the bit is 1, and the interleaver takes a
+segment only when ``out_start`` is high and the bit is 0. ``CONTROL`` is an ungated flip-flop
+with a load-enable multiplexer, an exception to the rule that every register with a load enable
+is clocked through a ``clock_gate``, because the revision is made in metal alone. A metal change
+has no clock gate to use, spare flip-flops sit on the ungated ``clk_core``, and the clock tree is
+frozen. The flip-flop takes its synchronous reset from ``core_reset[7]`` of ``u_core_reset``, the
+copy that resets the register file. Synthesis merges the eight copies into one flop
+(``u_core_reset.tail``), and the layout takes the reset from that flop too.
+
 Registers
 ---------
 
@@ -370,6 +401,11 @@ acknowledged.
      - RO
      - 0
      - Shot records sent, markers excluded, 32 bits, wrapping
+   * - 0x01C
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``HOLD_OUTPUT`` (revision ``ssa_960_m1`` only)
    * - 0x020
      - ``OVERFLOW_SEGMENTS``
      - RC
@@ -423,6 +459,12 @@ acknowledged.
        the sub-field was empty in it
 
 RC counters are cleared by a write of any value. Unused bits read as 0.
+
+``STATUS[2]`` reads 1 from the cycle after a segment commits (section "Output hold") until the
+edge at which the segment's last word (its marker, for an empty segment) is accepted at the shot
+port, and 0 otherwise. An empty segment without a marker sends nothing and does not show. This holds in every
+revision. ``CONTROL`` exists in revision ``ssa_960_m1`` only, and in ``ssa`` and ``ssa_960`` its
+address is unmapped.
 
 Clocks, resets and modes
 ------------------------
@@ -543,6 +585,69 @@ and M6 straps, M7 landings between the bands, and M8 horizontal and M9 vertical 
 block's supply pins are its M9 straps. Static IR drop is at most 2% per rail, taking 3 mW for
 each ``fakeram_256x128`` and 1 mW for the table.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layout holds spare cells, so that a functional change after the base
+layers are made needs new metal only. They stand in groups on a regular grid over the
+standard-cell area. The grid pitch is 25 um, so every point of that area has a group within 25 um
+(Manhattan), because the farthest point from a square grid lies half a pitch away on each axis.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Area
+     - Size
+     - Grid points
+     - Farthest point
+   * - Logic band
+     - 172.368 x 108.480 um
+     - 7 columns x 5 rows, centred on the band (x = 13.344 + 25i um, y = 90.412 + 25j um)
+     - 12.5 + 12.5 = 25 um
+   * - Each of the six pin channels
+     - 18 um wide, 84 um tall
+     - 3 on the channel's centre line, at 1/6, 1/2 and 5/6 of its height (28 um apart)
+     - 9 + 14 = 23 um
+
+A grid point is dropped where its group would touch a macro, a macro halo or a placement
+blockage. None is dropped in this floorplan: the band columns nearest the sub-field table stand
+at 138.344 and 163.344 um, outside the table and its halo (148.888 to 159.408 um), and the blocked
+gaps between the backs of the pairs lie in the macro rows, where only the channels have points.
+This gives 35 groups in the band and 18 in the channels.
+
+Each group holds the same mix, taken from the cell usage of the synthesized netlist: ``INVx1``
+and ``INVx2``, ``BUFx2`` and ``BUFx4`` (the stronger one for a long wire), ``NAND2x1``,
+``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` for multiplexing,
+``XOR2x2``, two ``SDFHx1`` scan flip-flops, and one ``TIELOx1`` and one ``TIEHIx1``. Logic cells
+use the regular threshold flavor and the flip-flops the flavor of the design's own scan flops.
+The two groups nearest the register port pins (in the pin channel of Q2 and Q3, where the register
+bridge is placed) also hold two ``SDFHx1`` on ``clk_reg``. That makes 53 x 16 + 4 = 852 cells
+of 105.8 um2, about 1.4% of the placed cells.
+
+.. list-table:: Utilization in the fixed outline (core 172.368 x 276.480 um, 47,656 um2)
+   :header-rows: 1
+
+   * - Content
+     - Utilization
+   * - Design's own cells and macros, from the synthesized netlist
+     - 52.0%
+   * - The same with the spare cells
+     - 52.2%
+
+Spare cells are named ``spare_<group>_<cell>`` (for example ``spare_g12_nand2``). The inputs of
+``NAND2x1`` and ``AND2x2`` are tied to the group's tie-high cell and every other logic input and
+each flip-flop's D to its tie-low cell, and no spare output is connected. Spare flip-flops take
+``clk_core`` at the root, ungated, so that the clock tree makes them sinks of the nearest leaf and
+a metal change can use them for any core state. They are stitched into the chains of their clock
+like every other flop, so they are tested, and a change only moves D. The ASAP7 scan flops have
+no asynchronous reset, so a spare flip-flop that must reset takes a registered reset copy of its
+own clock domain through a spare gate. The groups are placed after the macros and the power grid
+and before global placement and are fixed, so that placement works round them. Spare gates and
+tie cells are also marked don't-touch, so that no repair step resizes or removes them. The spare
+flip-flops are not, because the chain stitch, the clock tree and hold repair on shift steps connect
+their pins, and the flow never chooses a scan flop as a new size. The timing ECO of the 960 MHz revision leaves them
+alone too.
+
 Timing budgets
 --------------
 
@@ -582,3 +687,28 @@ The base revision is closed at 1,077.6 ps with 36 ps of extra setup margin in it
 The RTL is judged before freeze by placed timing at 1,041.7 ps, which must be within 52 ps (5% of
 the period), because the RTL cannot change for the late change. The late change then reaches
 1,041.7 ps by resizing, threshold-voltage swaps and buffering on at most 4% of the instances.
+
+Revisions
+---------
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - Made from
+     - Differences
+   * - ``ssa``
+     - 928 MHz (1,077.6 ps)
+     - The RTL, by the full flow
+     - Base revision
+   * - ``ssa_960``
+     - 960 MHz (1,041.7 ps)
+     - The routed ``ssa`` database, by timing ECO rounds
+     - Cells resized, swapped to another threshold or buffered. RTL and function are those of
+       ``ssa``.
+   * - ``ssa_960_m1``
+     - 960 MHz (1,041.7 ps)
+     - The routed ``ssa_960`` database, by a metal-only change with spare cells
+     - ``CONTROL`` and the output hold (section "Output hold"). The RTL is that of ``ssa`` with
+       the change applied, and every cell of ``ssa_960`` keeps its place and master.

@@ -44,7 +44,8 @@ FLOORPLAN_INPUTS := $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/
   $(SCRIPTS)/pin_plan.tcl $(NETLIST) $(wildcard $(SCRIPTS)/scan_swap.tcl)
 PDN_INPUTS := $(SCRIPTS)/pdn.tcl $(SCRIPTS)/settings.tcl $(BUILD_DIR)/2_floorplan.odb
 PLACE_INPUTS := $(SCRIPTS)/place.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_liberty.tcl \
-  $(SCRIPTS)/scan_procs.tcl $(SDC) $(BUILD_DIR)/3_pdn.odb $(wildcard $(SCRIPTS)/scan_stitch.tcl)
+  $(SCRIPTS)/scan_procs.tcl $(SCRIPTS)/spare_cells.tcl $(SDC) $(BUILD_DIR)/3_pdn.odb \
+  $(wildcard $(SCRIPTS)/scan_stitch.tcl)
 IR_INPUTS := $(SCRIPTS)/ir_drop.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/read_liberty.tcl $(SDC) \
   $(BUILD_DIR)/4_place.odb
 IMAGE_INPUTS := $(SCRIPTS)/layout_image.tcl $(BUILD_DIR)/4_place.odb

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 # rules, first match wins: origin, step, name pattern, master pattern
 set rules {
   fill      filler_placement  {^FILLER_}                                 {^FILLER}
+  spare     spare_cells       {^spare_g[0-9]+_[a-z0-9]+$}                {.}
   tap       tapcell           {^TAP_}                                    {^TAPCELL_}
   tap       tapcell           {^PHY_EDGE_ROW_}                           {^TAPCELL_}
   clock     cts_sram_chain    {^clkbuf_ram_[0-9]+$}                      {^BUF}
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 # totals by origin
-set order {logic scan clock hold repair port macro tap fill}
+set order {logic scan clock hold repair port spare macro tap fill}
 set totals [dict create]
 foreach origin $order {
   dict set totals $origin 0
@@ -82,7 +83,9 @@ puts ""
 foreach origin $order {
   puts [format "%-8s %8d" $origin [dict get $totals $origin]]
 }
-puts [format "placed cells, macros, taps and fill aside: %d" $placed]
+puts [format "placed cells, spare cells, macros, taps and fill aside: %d" $placed]
+puts [format "spare cells: %d (%.2f%% of all placed cells)" [dict get $totals spare] \
+  [expr {100.0 * [dict get $totals spare] / ($placed + [dict get $totals spare])}]]
 
 if {[llength $mismatched]} {
   puts "instances whose master does not fit their name: [llength $mismatched]"

@@ -20,6 +20,15 @@ RAM = "fakeram_256x128"
 TABLE = "fakeram7_256x32"
 NORTH_ORIENTS = {"R0", "MY"}
 SOUTH_ORIENTS = {"MX", "R180"}
+SPARE_PITCH_UM = 25.0
+CHANNEL_GROUPS = 3
+# a group lies within this distance of its grid point, Manhattan, from its cells' centre
+SPARE_PLACE_UM = 2.0
+SPARE_MIX = {"INVx1": 1, "INVx2": 1, "BUFx2": 1, "BUFx4": 1, "NAND2x1": 1, "NOR2x1": 1, "AND2x2": 1,
+             "OR2x2": 1, "AOI21x1": 1, "OAI21x1": 1, "AO22x1": 1, "XOR2x2": 1, "SDFHx1": 2,
+             "TIELOx1": 1, "TIEHIx1": 1}
+SPARE_REG_GROUPS = 2
+SPARE_REG_FLOPS = 2
 # orientations that put a fakeram's pin edge on its east side
 PINS_EAST = {"MY", "R180"}
 
@@ -82,6 +91,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--flow", required=True)
+    parser.add_argument("--spares-used", help="spare cells that a metal change connects, one name a line")
     args = parser.parse_args()
 
     for path in (args.db, args.netlist, args.settings):
@@ -331,10 +341,28 @@ def main():
     else:
         print(f"NOT JUDGED scan share: the flow has no scan_swap.tcl yet ({len(scan)} of {len(flops)} "
               f"flops are scan flops)")
+    chains, clock_of = [], {}
     if os.path.isfile(os.path.join(args.flow, "scan_stitch.tcl")):
-        check_chains(block, scan)
+        chains, clock_of = check_chains(block, scan)
     else:
         print("NOT JUDGED scan chains: the flow has no scan_stitch.tcl yet")
+
+    # spare cells
+    if os.path.isfile(os.path.join(args.flow, "spare_cells.tcl")):
+        keepouts = []
+        for macro in rams + tables:
+            halo = macro.getHalo()
+            grow = halo.xMin() if halo is not None else 0
+            box = macro.getBBox()
+            keepouts.append((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
+        keepouts += [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in blockages]
+        used = set()
+        if args.spares_used:
+            with open(args.spares_used) as names:
+                used = {line.strip() for line in names if line.strip()}
+        check_spares(block, core, north, south, keepouts, chains, clock_of, dbu, used)
+    else:
+        print("NOT JUDGED spare cells: the flow has no spare_cells.tcl")
 
 
 def tcl_words(text):
@@ -574,7 +602,8 @@ def check_chains(block, scan):
     report(not problems and unchained == 0 and all(end for _, _, end in chains), "scan chains",
            f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
            f"{unchained} scan flops on no chain" + (f" (first: {problems[0]})" if problems else ""))
-    check_chain_clocks(block, scan, chains)
+    clock_of = check_chain_clocks(block, scan, chains)
+    return chains, clock_of
 
 
 def clock_source(net):
@@ -641,6 +670,171 @@ def check_chain_clocks(block, scan, chains):
            f"clk_reg chain {REG_CHAIN} of {reg_length} flops with {reg_flops} clk_reg scan flops in the block, "
            f"{len(strays)} flops on a chain of the other clock, {len(untraced)} scan flops with no traceable clock"
            + (f" (first: {'; '.join(first)})" if first else ""))
+    return clock_of
+
+
+def spare_plan(core, north, south, keepouts, dbu):
+    """Grid points of the spare groups, from the pitch, the logic band and the pin channels."""
+    pitch = SPARE_PITCH_UM * dbu
+    band_low = max(r.getBBox().yMax() for r in south)
+    band_high = min(r.getBBox().yMin() for r in north)
+    columns = math.ceil(core.dx() / pitch)
+    rows = math.ceil((band_high - band_low) / pitch)
+    points = []
+    for row in range(rows):
+        for column in range(columns):
+            points.append((core.xMin() + (core.dx() - (columns - 1) * pitch) / 2 + column * pitch,
+                           band_low + (band_high - band_low - (rows - 1) * pitch) / 2 + row * pitch))
+    for row in (south, north):
+        for west, east in zip(row[0::2], row[1::2]):
+            x = (west.getBBox().xMax() + east.getBBox().xMin()) / 2
+            low = max(west.getBBox().yMin(), core.yMin())
+            high = min(west.getBBox().yMax(), core.yMax())
+            points += [(x, low + (2 * index + 1) * (high - low) / (2 * CHANNEL_GROUPS))
+                       for index in range(CHANNEL_GROUPS)]
+    half_width, half_height = 3.0 * dbu, 0.6 * dbu
+    kept = [(x, y) for x, y in points
+            if not any(x - half_width < k[2] and x + half_width > k[0] and y - half_height < k[3]
+                       and y + half_height > k[1] for k in keepouts)]
+    return kept, len(points) - len(kept)
+
+
+def scan_loads(net):
+    """Loads of a flop output, through the buffers that hold repair puts on shift steps."""
+    loads = []
+    waiting = [net]
+    while waiting:
+        net = waiting.pop()
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            output = inst.findITerm("Y")
+            if re.match(r"(BUF|HB)", inst.getMaster().getName()) and output is not None and output.getNet() is not None:
+                waiting.append(output.getNet())
+            else:
+                loads.append(iterm)
+    return loads
+
+
+def check_spares(block, core, north, south, keepouts, chains, clock_of, dbu, used):
+    plan, dropped = spare_plan(core, north, south, keepouts, dbu)
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(r"spare_(g\d+)_(\w+)$", inst.getName())
+        if match:
+            groups.setdefault(match.group(1), []).append(inst)
+    spares = [inst for members in groups.values() for inst in members]
+    placed = sum(1 for inst in block.getInsts() if not inst.getMaster().isBlock()
+                 and inst.getMaster().getType() != "CORE_WELLTAP" and not inst.getMaster().getName().startswith("FILLER")
+                 and not inst.getMaster().getName().startswith("DECAP"))
+
+    # places
+    centres = {}
+    for name, members in groups.items():
+        boxes = [inst.getBBox() for inst in members]
+        centres[name] = ((min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2,
+                         (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2)
+    unmatched = list(plan)
+    off = []
+    for name, (x, y) in sorted(centres.items()):
+        near = [point for point in unmatched if abs(point[0] - x) + abs(point[1] - y) <= SPARE_PLACE_UM * dbu]
+        if near:
+            unmatched.remove(near[0])
+        else:
+            off.append(f"{name} at {x / dbu:.3f} {y / dbu:.3f}")
+    unfixed = [inst.getName() for inst in spares if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED")]
+    report(not off and not unmatched and not unfixed, "spare places",
+           f"{len(groups)} groups for {len(plan)} grid points ({dropped} dropped on macros or blockages), "
+           f"{len(off)} groups off the grid, {len(unmatched)} points without a group, {len(unfixed)} cells not fixed"
+           + (f" (first: {(off + [f'point {p[0] / dbu:.3f} {p[1] / dbu:.3f}' for p in unmatched] + unfixed)[0]})"
+              if off or unmatched or unfixed else ""))
+
+    # mix
+    wrong_mix = []
+    reg_groups = 0
+    for name, members in sorted(groups.items()):
+        counts = {}
+        for inst in members:
+            cell = inst.getMaster().getName().split("_ASAP7")[0]
+            counts[cell] = counts.get(cell, 0) + 1
+        reg_flops = [inst for inst in members if inst.getName().startswith(f"spare_{name}_regflop")]
+        wanted = dict(SPARE_MIX)
+        if reg_flops:
+            reg_groups += 1
+            wanted["SDFHx1"] += SPARE_REG_FLOPS
+        if counts != wanted:
+            wrong_mix.append(f"{name} holds {' '.join(f'{k}:{v}' for k, v in sorted(counts.items()))}")
+    report(not wrong_mix and reg_groups == SPARE_REG_GROUPS, "spare mix",
+           f"{len(spares)} spare cells ({100.0 * len(spares) / placed:.2f}% of {placed} placed cells), "
+           f"{len(wrong_mix)} groups off the mix, {reg_groups} groups with clk_reg flops"
+           + (f" (first: {wrong_mix[0]})" if wrong_mix else ""))
+
+    # ties and loose outputs
+    untied = []
+    connected = []
+    on_chain = {flop.getId(): index for index, members, end in chains for flop in members}
+    enable = block.findBTerm("scan_en").getNet()
+    missing = sorted(used - {inst.getName() for inst in spares})
+    for name, members in sorted(groups.items()):
+        ties = {inst.getId() for inst in members if inst.getMaster().getName().startswith("TIE")}
+        for inst in members:
+            if inst.getName() in used:
+                continue
+            cell = inst.getMaster().getName()
+            flop = cell.startswith("SDF")
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin = iterm.getMTerm().getName()
+                net = iterm.getNet()
+                if iterm.isInputSignal():
+                    if flop and pin in ("CLK", "SI"):
+                        continue
+                    if flop and pin == "SE":
+                        source = net
+                        while source is not None and not source.getBTerms():
+                            drivers = [i for i in source.getITerms() if i.isOutputSignal()]
+                            source = drivers[0].getInst().findITerm("A").getNet() if len(drivers) == 1 \
+                                and re.match(r"(BUF|HB)", drivers[0].getInst().getMaster().getName()) else None
+                        if source is None or source.getId() != enable.getId():
+                            untied.append(f"{inst.getName()}/SE")
+                        continue
+                    drivers = [i for i in net.getITerms() if i.isOutputSignal()] if net is not None else []
+                    if len(drivers) != 1 or drivers[0].getInst().getId() not in ties:
+                        untied.append(f"{inst.getName()}/{pin}")
+                elif iterm.isOutputSignal() and net is not None:
+                    loads = [i for i in net.getITerms() if i.getInst().getId() != inst.getId()]
+                    if cell.startswith("TIE"):
+                        stray = [i for i in loads if i.getInst().getId() not in {m.getId() for m in members}]
+                    elif flop:
+                        stray = [i for i in scan_loads(net) if i.getMTerm().getName() != "SI"
+                                 and not i.getInst().getName().startswith("scan_out_gate_")]
+                    else:
+                        stray = loads
+                    if stray or (net.getBTerms() and not flop):
+                        connected.append(f"{inst.getName()}/{pin}")
+    report(not untied and not connected and not missing, "spare connections",
+           f"{len(untied)} spare inputs not tied to their group's tie cell, {len(connected)} spare outputs "
+           f"driving logic, {len(used)} cells in use by a metal change"
+           + (f", {len(missing)} of them not spare cells" if missing else "")
+           + (f" (first: {(untied + connected + missing)[0]})" if untied or connected or missing else ""))
+
+    # flops on the chains of their clocks
+    stray_flops = []
+    for name, members in sorted(groups.items()):
+        for inst in members:
+            if not inst.getMaster().getName().startswith("SDF"):
+                continue
+            wanted = "clk_reg" if inst.getName().startswith(f"spare_{name}_regflop") else "clk_core"
+            chain = on_chain.get(inst.getId())
+            if chain is None or clock_of.get(inst.getId()) != wanted or (chain == REG_CHAIN) != (wanted == "clk_reg"):
+                stray_flops.append(f"{inst.getName()} ({clock_of.get(inst.getId(), 'no clock')}, "
+                                   f"chain {chain})")
+    spare_flops = sum(1 for inst in spares if inst.getMaster().getName().startswith("SDF"))
+    report(not stray_flops and spare_flops, "spare flops",
+           f"{spare_flops} spare flops, {len(stray_flops)} off their clock's chain"
+           + (f" (first: {stray_flops[0]})" if stray_flops else ""))
 
 
 if __name__ == "__main__":

@@ -10,6 +10,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
+# spare cell groups at fixed places, ahead of the design's own cells
+source $script_dir/spare_cells.tcl
+
 # global placement, then timing-driven placement
 # The pins are fixed in the floorplan.
 global_placement -skip_io -density $place_density
@@ -62,6 +65,27 @@ foreach inst [$block getInsts] {
   incr cell_count
 }
 puts [format "placed cells %d, cell area %.1f um2" $cell_count $cell_area]
+
+# utilization with and without the spare cells
+set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
+}
+set core_area [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] * [ord::dbu_to_microns [[$block getCoreArea] dy]]}]
+puts [format "spare cells %d (%.2f%% of placed cells), %.1f um2" $spare_count \
+  [expr {100.0 * $spare_count / $cell_count}] $spare_area]
+puts [format "utilization %.2f%% without spare cells, %.2f%% with them" \
+  [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # density map
 # Bins of 10.8 um, cell area over the row area in each bin, north at the top.

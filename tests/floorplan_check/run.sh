@@ -2,7 +2,8 @@
 # The floorplan check passes the placed database and rejects a copy whose six M7
 # bands are each one track narrower, a copy whose die is one site wider than the
 # frozen outline, a copy in which two pins trade places, and a copy in which one
-# clk_reg flop is stitched into a clk_core chain.
+# clk_reg flop is stitched into a clk_core chain, a copy with one spare group moved off its
+# grid point, and a copy in which a spare gate's output drives logic.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
@@ -82,3 +83,33 @@ if ! grep -q "^FAIL scan chain clocks" "$work/moved_check.log"; then
 fi
 grep "^FAIL" "$work/moved_check.log"
 echo "PASS: a clk_reg flop on a clk_core chain is rejected"
+
+openroad -python tests/floorplan_check/move_spare_group.py "$db" "$work/spare_moved.odb" > "$work/spare_moved.log" 2>&1 \
+  || { cat "$work/spare_moved.log"; exit 1; }
+if check "$work/spare_moved.odb" "$work/spare_moved_check.log"; then
+  cat "$work/spare_moved_check.log"
+  echo "FAIL: the check passes a spare group off its grid point"
+  exit 1
+fi
+if ! grep -q "^FAIL spare places" "$work/spare_moved_check.log"; then
+  cat "$work/spare_moved_check.log"
+  echo "FAIL: the moved spare group fails for another reason"
+  exit 1
+fi
+grep "^FAIL" "$work/spare_moved_check.log"
+echo "PASS: a spare group off its grid point is rejected"
+
+openroad -python tests/floorplan_check/connect_spare_output.py "$db" "$work/spare_used.odb" > "$work/spare_used.log" 2>&1 \
+  || { cat "$work/spare_used.log"; exit 1; }
+if check "$work/spare_used.odb" "$work/spare_used_check.log"; then
+  cat "$work/spare_used_check.log"
+  echo "FAIL: the check passes a spare output that drives logic"
+  exit 1
+fi
+if ! grep -q "^FAIL spare connections" "$work/spare_used_check.log"; then
+  cat "$work/spare_used_check.log"
+  echo "FAIL: the connected spare output fails for another reason"
+  exit 1
+fi
+grep "^FAIL" "$work/spare_used_check.log"
+echo "PASS: a spare output that drives logic is rejected"
