@@ -2,33 +2,68 @@ Integration notes
 =================
 
 ``ssa`` is a hardened block of the data-path chip, 176.688 um wide and 280.800 um tall, with 13
-SRAM macros. It comes in two revisions with the same ports, pins, macros, power grid and clock
-tree. The 928 MHz revision (``build/ssa``) serves the current 116 MHz column. The 960 MHz
-revision (``build/ssa960``) serves the 120 MHz column and differs from it only by the cells that
-its timing ECO rounds resized, swapped to another threshold flavor or inserted. Function and
-ports are described in the Saddleback-SSA specification and interface description.
+SRAM macros. It comes in three revisions with the same ports, pins, macros, power grid and clock
+tree. Function and ports are described in the Saddleback-SSA specification and interface
+description.
+
+.. list-table:: Revisions (release 1.2)
+   :header-rows: 1
+
+   * - Revision
+     - Build folder
+     - Clock
+     - Column
+     - Differs from the one above by
+   * - ``ssa``
+     - ``build/ssa``
+     - 928 MHz
+     - 116 MHz
+     - (base layout, with 852 spare cells)
+   * - ``ssa_960``
+     - ``build/ssa960``
+     - 960 MHz
+     - 120 MHz
+     - cells that its timing ECO rounds resized or swapped to another threshold flavor
+   * - ``ssa_960_m1``
+     - ``build/m1``
+     - 960 MHz
+     - 120 MHz
+     - register ``CONTROL`` (output hold), made in metal from spare cells; every cell and fill
+       cell stays in place
 
 State of the revisions
 ----------------------
 
-Release 1.0 (commit fbc2e63) is signed off on the databases E6 (928 MHz) and V3 (960 MHz): runs
-SO5 and SV3 end SIGNOFF PASS, the project's own checks pass, and ``signoff run --release``
-passed on both (runs RL1 and RL2). A rebuild of its flow does not reproduce E6 and V3.
+Release 1.1 (commit a0c344e) is the signed-off release: runs SO14 and SV14 end SIGNOFF PASS,
+``signoff run --release`` passed on both revisions (runs RL3 and RL4), and one ``make signoff``
+from a clean checkout (run CB2) built the same databases. Release 1.2 is not yet signed off. Its
+first base build with spare cells (B12) failed its signoff run on one unbuffered scan input and
+the project's clock-tree check on a ``clk_core`` skew of 115.2 ps at SS (record
+``runs/spare_cells.rst``), and ``ssa_960_m1`` has not yet been built on it. The figures, pins and
+chains described here are those of release 1.1 unless a paragraph names another release.
 
-Release 1.1 changes the pins, the scan chains and the hold buffers, and keeps the RTL, macros,
-outline, power grid, constraints and the structure of the clock tree. Its databases (B11, flow
-of commit be9a1fa) are signed off by the project's signoff runs: SO14 on the 928 MHz layout ends
-SIGNOFF PASS, and SV14 on the 960 MHz layout ends SIGNOFF PASS too. A second build in a fresh clone gave the
-same databases and views. Release 1.1 is commit a0c344e: ``signoff run --release`` passed on both
-revisions on the fresh clone's databases (runs RL3 and RL4), and one ``make signoff`` of that
-commit from a clean checkout with an empty build folder (run CB2) built both revisions to the same
-databases and views, ended SIGNOFF PASS for both with ``record`` compared, and passed every own
-check. A build of the release commit therefore gives the databases that were signed off.
-The pins, chains and figures described
-here are those of release 1.1 unless a paragraph names release 1.0.
+Changes for integration in release 1.2
+--------------------------------------
+
+* Spare cells. The base layout holds 852 spare cells in 53 groups on a 25 um grid (the
+  specification's "Spare cells" section), so that a later functional change needs new metal
+  only. Their 110 flip-flops are in the scan chains, which are therefore longer than in release
+  1.1 (next item). Pins, outline, macros and supply pins are unchanged.
+* Scan chains. The 16 chains keep their ports. The ``clk_core`` chains hold the spare
+  ``clk_core`` flip-flops too and the ``clk_reg`` chain its four spare flip-flops, so chain
+  lengths and order are new, and test patterns must be generated from the netlist of release 1.2.
+* Output hold. Revision ``ssa_960_m1`` has register ``CONTROL`` at 0x01C (bit 0
+  ``HOLD_OUTPUT``), which holds the shot output at a segment boundary while the column
+  calibrates; the host's procedure is in the section "Output hold for calibration" below.
+  ``ssa`` and ``ssa_960`` read 0 at that address.
+* Timing, power and cells. They are given once release 1.2 is signed off. B12 had 59,985
+  placed cells besides the spare cells, 1,222 of them hold buffers, setup +17.1 ps at SS and
+  83.8 mW on the workload.
 
 Changes for integration in release 1.1
 --------------------------------------
+
+These changes of release 1.1 against release 1.0 still hold in release 1.2.
 
 * Pins. Every pin has a new position, and each bus is in bit order along its edge (next
   section). The pins stay on the same edges and layers as in release 1.0, and the edges keep

@@ -77,3 +77,33 @@ draws (``signoff run --only drc --seed N``, each into its own folder), on the sa
   stock rules not judged).
 
 Draws may overlap, and the union of the windows checked is not counted.
+
+Summary from the project's front page
+-------------------------------------
+
+Until release 1.2 the front page of the repository carried this account of release 1.0.
+
+Release 1.0 (commit fbc2e63) is signed off. Run SO5, the full signoff run on the layout of
+E6 with an empty pending list, ends SIGNOFF PASS with 28 checks passed (DRC, LVS, timing in
+``func`` and ``shift`` at SS, TT and FF, electrical, clocks, power, IR drop, equivalence, gate-level
+simulation, mutants among them), and every one of the project's own checks passes on that
+layout. The flow of commit 67eb487, unchanged up to release 1.0, made E6 from the placement of P4
+through the stages C4, R5 and E6, each run by make in the working build folder (the ECO stage
+went through four attempts; see ``closure_928.rst``). The 960 MHz
+revision's three ECO rounds ran on the frozen layout of E6 (runs V1 to V3,
+``eco_960.rst``): round 1 closed setup at 1,041.7 ps from -10.5 ps with 4 threshold
+swaps and 3 resized cells, and rounds 2 and 3 found nothing to change. Run SV3 on the layout of
+V3 ends SIGNOFF PASS with 29 checks passed, and the project's own checks of the revision
+pass. From commit fbc2e63, ``signoff run --release`` ended SIGNOFF PASS on both configurations with
+nothing open: run RL1 on E6 (29 passed) and run RL2 on V3 (30 passed)
+(this record).
+
+One ``make signoff`` from a clean checkout of release 1.0 does not sign off both revisions. A
+``make signoff`` on a fresh clone of commit e8e02ca (the flow of release 1.0), with an empty build
+folder and an empty HOME, took 3 h 38 min and exited with status 2 (its figures here are those of
+its console report; its logs are not kept): ``ssa`` ended SIGNOFF PASS (29 passed) and every own
+check of both revisions passed, but ``ssa_960`` ended SIGNOFF FAIL on ``record`` alone (0.023% of
+instances changed, recorded as 0.051% within 0.001). Its setup at SS was +11.8 ps at 928 MHz and
++6.3 ps at 960 MHz, hold +5.4 ps. Run CB1, the same target with ``SIGNOFF_FLAGS=--record`` on a
+fresh clone of commit 2422cd1, passed for both revisions because it wrote the record that it
+compared with (``clean_build.rst``).

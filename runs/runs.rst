@@ -534,3 +534,43 @@ Run table
      - DRC, LVS and routing pass
      - databases equal B11's and C11's; 5 h 18 min
      - ``release_1.1.rst``, ``reproducibility.rst``
+   * - BT1
+     - f6743a9, logs of CB2 and release 1.0
+     - build-time analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``build_time.rst``
+   * - SP1 / B12
+     - f6743a9
+     - placement, tree, route, views of the 928 MHz base with spare cells
+     - +17.1 ps (SO15)
+     - 0
+     - +3.0 ps at FF
+     - 0
+     - 0
+     - 852 spare cells, 59,985 other placed cells
+     - ``spare_cells.rst``
+   * - SO15
+     - f6743a9 with the check fix of the next commit
+     - signoff run on B12: SIGNOFF FAIL (electrical, scan_in[7])
+     - +17.1 ps
+     - 0
+     - +3.0 ps
+     - 
+     - 0
+     - 
+     - ``spare_cells.rst``
+   * - V15
+     - f6743a9
+     - 960 MHz rounds 1 and 2 on B12, round 3 stopped
+     - 0 at 1,041.7 ps (round estimate)
+     - 0
+     - 0
+     - 
+     - 
+     - 31 instances changed (0.05%)
+     - ``spare_cells.rst``

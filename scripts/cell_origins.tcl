@@ -22,6 +22,7 @@ set rules {
   repair    clone             {^clone[0-9]+$}                            {.}
   port      buffer_ports      {^(input|output)[0-9]+$}                   {^BUF}
   port      scan_out_buffer   {^scan_out_buffer_[0-9]+$}                 {^BUF}
+  port      scan_in_buffer    {^scan_in_buffer_[0-9]+$}                  {^BUF}
   scan      scan_stitch       {^scan_out_gate_[0-9]+$}                   {^AND2}
   macro     synthesis         {^u_}                                      {^fakeram}
   scan      scan_swap         {^(_[0-9]+_|u_.*)$}                        {^SDF[HL]x}

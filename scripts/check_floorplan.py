@@ -516,23 +516,27 @@ BUFFERS = re.compile(r"(BUF|INV|HB|DLL)")
 
 
 def port_cones(block, depth=4):
-    """Nets within a few gates ahead of a scan output port, where chains end through gating."""
+    """Nets within a few gates ahead of a scan output port, where chains end through gating.
+    Buffers are not counted, because repair can put a row of them on a long port net."""
     cone = set()
     for bterm in block.getBTerms():
         if not bterm.getName().startswith("scan_out") or bterm.getNet() is None:
             continue
-        level = [bterm.getNet()]
-        for _ in range(depth):
-            following = []
-            for net in level:
-                if net.getId() in cone:
+        waiting = [(bterm.getNet(), 0)]
+        while waiting:
+            net, gates = waiting.pop()
+            if net.getId() in cone:
+                continue
+            cone.add(net.getId())
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                name = inst.getMaster().getName()
+                if not iterm.isOutputSignal() or name.startswith(("SDF", "DFF")):
                     continue
-                cone.add(net.getId())
-                for iterm in net.getITerms():
-                    inst = iterm.getInst()
-                    if iterm.isOutputSignal() and not inst.getMaster().getName().startswith(("SDF", "DFF")):
-                        following += [i.getNet() for i in inst.getITerms() if i.isInputSignal() and i.getNet()]
-            level = following
+                step = 0 if BUFFERS.match(name) else 1
+                if gates + step >= depth:
+                    continue
+                waiting += [(i.getNet(), gates + step) for i in inst.getITerms() if i.isInputSignal() and i.getNet()]
     return cone
 
 

@@ -16,6 +16,8 @@ SKIPPED_TYPES = {"CORE_SPACER", "CORE_WELLTAP"}
 MACRO_FILL = "#eadcb0"
 MACRO_EDGE = "#7a6a35"
 BAND_FILL = "#3b8fd9"
+SPARE_FILL = "#e0218a"
+SPARE_MARK_UM = 3.0
 INTERFACES = (
     ("figure input (fig_*)", ("fig_",), "#0060c0"),
     ("shot output (shot_*)", ("shot_",), "#009e73"),
@@ -183,6 +185,19 @@ def draw(block, dbu):
     for box in bands:
         svg.append(rect(box, fill=BAND_FILL, fill_opacity="0.28", stroke=BAND_FILL, stroke_width="0.6"))
 
+    # spare groups, a square at each group's centre
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(r"spare_(g\d+)_", inst.getName())
+        if match:
+            groups.setdefault(match.group(1), []).append(inst.getBBox())
+    half = SPARE_MARK_UM * dbu / 2
+    for boxes in groups.values():
+        x = (min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2
+        y = (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2
+        svg.append(rect(odb.Rect(int(x - half), int(y - half), int(x + half), int(y + half)),
+                        fill=SPARE_FILL, stroke="#ffffff", stroke_width="0.5"))
+
     # outlines
     svg.append(rect(core, fill="none", stroke="#606060", stroke_width="0.6", stroke_dasharray="3 2"))
     svg.append(rect(die, fill="none", stroke="#000000", stroke_width="1"))
@@ -215,6 +230,8 @@ def draw(block, dbu):
          f"cell density ({BIN_UM:g} um bins)"),
         (f'<path d="M0 4.5h{ruler:.1f}M0 1v7M{ruler:.1f} 1v7" stroke="#000000" stroke-width="0.8"/>', "10 um"),
     ]
+    if groups:
+        entries.insert(2, (f'<rect x="3" width="8" height="8" fill="{SPARE_FILL}"/>', "spare cell group"))
     pin_entries = [(f'<path d="M3 0v9M7 0v9M11 0v9" stroke="{color}" stroke-width="1.2"/>', label)
                    for label, _, color in INTERFACES]
     for column, group in enumerate((entries, pin_entries)):

@@ -39,6 +39,17 @@ foreach port [get_ports {scan_out[*]}] {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name scan_out_buffer_$chain
 }
+# buffer_ports leaves the scan inputs alone too, so that a chain whose head flop needs no hold
+# buffer met its port with no buffer between (scan_in[7] in the first build of release 1.2).
+# Each gets its buffer here, and the stitch after the tree keeps it as the chain's head net.
+foreach port [get_ports {scan_in[*]}] {
+  set bterm [$block findBTerm [get_name $port]]
+  lassign [$bterm getFirstPinLocation] found x y
+  regexp {\[([0-9]+)\]} [get_name $port] -> chain
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name scan_in_buffer_$chain
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 detailed_placement

@@ -4,7 +4,7 @@ set db [ord::get_db]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)R$} $name -> stem]} {
+  if {![regexp {^(.*_ASAP7_75t_)R$} $name -> stem] || [$inst isDoNotTouch]} {
     continue
   }
   incr count

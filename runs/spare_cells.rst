@@ -1,0 +1,145 @@
+Spare cells in the base layout (runs SP1 and B12)
+=================================================
+
+Release 1.2 places 53 spare groups of 16 cells on the 25 um grid of the specification's "Spare
+cells" section, 35 in the logic band and three in each of the six pin channels, with two
+``clk_reg`` flip-flops more in the two groups of the channel between Q2 and Q3, where the register
+bridge is placed. ``flow/scripts/spare_cells.tcl`` runs in the placement stage after the macros,
+power grid and taps and before global placement. It finds the core, the macro rows, the channels,
+the halos and the blockages by query, drops a point whose group would touch a macro or a
+blockage (none in this floorplan), and places each group in two rows from its grid point, fixed.
+
+First attempt
+-------------
+
+The first placement stopped in the chain stitch with ``ODB-0369 Attempt to connect iterm of
+dont_touch instance spare_g28_flop0``. The spare flip-flops are therefore not marked don't-touch,
+since the stitch, the tree and hold repair connect their pins, and the flow never chooses a scan
+flop as a new size. The second placement passed, but the floorplan check found 1,484 supply pins
+on no net: ``global_connect`` skips don't-touch instances, so the 742 spare gates and ties had no
+supply. The script now connects the supply pins before it marks them. The build was stopped in
+the tree stage and started again from placement.
+
+Placement trial (SP1)
+---------------------
+
+SP1 is the placement and tree stage of build B12 (commit f6743a9), set against those of CB2
+(release 1.1, commit a0c344e). Timing is at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - CB2 (release 1.1)
+     - SP1 (release 1.2)
+   * - Placed cells after placement, spare cells included
+     - 54,847
+     - 55,700 (852 spare, 1.53%)
+   * - Utilization at placement, without and with spare cells
+     - 54.16%
+     - 54.15%, 54.37%
+   * - Density in the logic band, mean and peak of 10.8 um bins
+     - 41.9%, 52%
+     - 42.1%, 54%
+   * - Setup after placement (ideal clocks, estimated wires)
+     - +94.6 ps
+     - +20.0 ps, 12 endpoints within 36 ps
+   * - Setup after the tree stage
+     - +42.7 ps
+     - +35.6 ps
+   * - Hold buffers inserted in the tree stage
+     - 939
+     - 1,026
+
+The placement's worst paths run from the register bridge's address flops
+(``u_reg_bridge.access_addr[2]``) to the read-data flops of the register file, through a chain
+of five placement buffers (one of them 164.5 ps). The register bridge and the register file stand
+where they did in CB2 (median 146.4, 13.2 um and 116.1, 113.9 um against 145.7, 14.3 um and 117.0,
+112.6 um), so the difference is in the buffering of that wire and not in the spare groups. The
+tree stage's repair closes it to +35.6 ps, 7 ps below CB2. The band's density is 0.2 points
+higher. The build went on to the route.
+
+The floorplan check passes the placed database with the new spare items:
+
+.. code-block:: text
+
+   PASS spare places: 53 groups for 53 grid points (0 dropped on macros or blockages), 0 groups off the grid, 0 points without a group, 0 cells not fixed
+   PASS spare mix: 852 spare cells (1.53% of 55700 placed cells), 0 groups off the mix, 2 groups with clk_reg flops
+   PASS spare connections: 0 spare inputs not tied to their group's tie cell, 0 spare outputs driving logic, 0 cells in use by a metal change
+   PASS spare flops: 110 spare flops, 0 off their clock's chain
+
+and its tests fail a copy with group g10 moved 10 um east (``FAIL spare places``) and a copy in
+which a synthesized NAND2 takes its input from ``spare_g10_nand2`` (``FAIL spare connections``).
+A partial signoff run (``--only equiv,structure``) on the placed database passed both checks, so
+the spare cells change neither the proved function nor the netlist structure.
+
+Routed base and sign-off run SO15 (build B12)
+---------------------------------------------
+
+B12 went on through the tree, route, ECO, threshold swap and final stages and the views of the
+928 MHz revision (commit f6743a9, working build folder). The global route had no overflow, and
+the detailed router ended with 0 violations after 8 iterations, in 62.7 min (49.6 min in CB2,
+25,238 violations after the first iteration against 24,730). The routed base, counted by
+``scripts/cell_origins.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - CB2 (release 1.1)
+     - B12
+   * - Placed cells other than spare cells (taps and fill aside)
+     - at most 60,000
+     - 59,713
+     - 59,985
+   * - Hold buffers
+     - at most 1,500
+     - 1,091
+     - 1,222
+   * - Spare cells
+     - 1% to 2% of placed cells
+     -
+     - 852 (1.40%)
+
+``signoff run signoff/ssa.toml --record`` on B12 (run SO15) ended SIGNOFF FAIL with 27 checks
+passed and one failed:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 1518 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[7]
+   SIGNOFF FAIL ssa (not signed off): 27 passed; failed: electrical
+
+Its other figures: setup at SS +17.1 ps (TT +165.8, FF +245.7), hold +3.0 ps at FF, 83.83 mW on
+the workload (71.18 mW in the SRAMs), IR drop 0.37%, DRC 0, equivalence, LVS and gate-level
+simulation passed. The rows it wrote into ``runs/signoff.csv`` were taken out again, since the
+run did not sign off.
+
+The project's own checks of B12 found two more misses:
+
+* ``clock-tree``: ``clk_core`` skew 115.2 ps at SS (limit 108 ps; CB2 78.6 ps), 91.5 ps at TT
+  and 80.2 ps at FF. The earliest and latest sinks are both merge tree registers (284.0 and
+  399.2 ps), not spare flops. The tree builder's register tree on the root net had 818 sinks
+  instead of 712, the 106 spare flops spread over the whole core and both channel rows, and it
+  came out with at least 6 buffers on a path instead of 4. The cause of the early merge tree sink
+  was not analysed.
+* ``check-final``: the chain of ``scan_in[4]`` was not traced to ``scan_out[4]``, because the
+  ECO stage's long-net repair had put a row of buffers between ``scan_out_gate_4`` and the port,
+  deeper than the four gates that the check searched. The check now does not count buffers in
+  that search, and then passes B12.
+
+Causes and fixes:
+
+* ``scan_in[7]``: ``buffer_ports`` leaves the scan inputs alone, and in release 1.1 every scan
+  input met a hold or wire buffer by chance. In B12 the head flop of chain 7 needed no hold
+  buffer. The placement stage now puts a buffer at every scan input (``scan_in_buffer_<n>``),
+  like the scan outputs. This needs a new build from placement, which was not run.
+* The SLVT check's test could not write its bad copy, because the spare gates are don't-touch
+  (``ODB-0368``). The test now leaves don't-touch cells alone, and passes again.
+* The clock skew is open.
+
+The 960 MHz rounds on B12 (run V15) reached round 3, which was stopped at the end of the session.
+Rounds 1 and 2 changed 31 of 60,837 instances (0.05%: 29 threshold swaps and 2 resized cells),
+none of them a spare cell, and closed setup at 1,041.7 ps from -18.8 ps. The 960 MHz signoff run
+did not run.

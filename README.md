@@ -18,6 +18,16 @@ The routed layout of E6 (release 1.0) is in [runs/routed.png](runs/routed.png).
 
 ## Status
 
+**Release 1.2 is in progress and not signed off.** It adds 852 spare cells in 53 groups to the
+base layout and a third revision, `ssa_960_m1`, with an output hold made in metal from spare
+cells. The first base build with spare cells (B12, commit f6743a9) met the cell targets (59,985
+placed cells besides 852 spare cells, 1,222 hold buffers) but failed its signoff run (SO15) on one
+scan input without a port buffer, and the project's clock-tree check on a `clk_core` skew of
+115.2 ps at SS ([record](runs/spare_cells.rst)). The RTL, model, testbench and case patches of
+the output hold are in `eco/m1/`, and the metal-only layout script has run only on a development
+copy of release 1.1. `make signoff` now runs three revisions two jobs at a time
+([build time](runs/build_time.rst)); it has not yet run end to end.
+
 ### Releases
 
 | | Release 1.0 | Release 1.1 |
@@ -175,6 +185,11 @@ check that macros and supply shapes did not move (`eco960-checks`). Each check h
 shows it failing on a bad input (`make check-tests`, `make eco960-check-tests`).
 
 ## Open items
+
+- Release 1.2: the `clk_core` skew of 115.2 ps at SS in B12 (limit 108 ps) is not analysed; the
+  scan input buffer fix is committed but no build has run with it; `ssa_960_m1` has not been
+  built or signed off on a base with spare cells; the README still needs its short form with the
+  three revisions once 1.2 is signed off.
 
 - In release 1.1 the hold buffers' switching power was not recovered: the chains ordered on the
   clock tree have about twice the step length (62.7 against 29.0 mm), whose wire loads the
