@@ -36,6 +36,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/eco960.mk
 include eco/m1/m1.mk
+include eco/m1/layout.mk
 
 # functional checks
 model:
@@ -84,6 +85,10 @@ $(ECO960_STAMPS)/eco_0_spef: | $(BUILD_DIR)/6_final.gds
 
 revision-960: $(ECO960_DIR)/6_final.gds
 	$(REVISION_960_ENV) $(MAKE) --no-print-directory -f flow/views.mk BUILD_DIR=$(ECO960_DIR) views
+
+# The metal change of ssa_960_m1 starts once the 960 MHz revision and its views are complete,
+# which its rules do not rebuild either.
+$(M1_LAYOUT_STAMPS)/metal: | revision-960
 
 # one revision, its signoff run beside its own checks
 signoff-base:

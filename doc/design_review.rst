@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+The plan was reviewed against the requirements and its own text before design work.
 Each finding below came with a failing case, and the plan was corrected. The rows marked S come
 from a second review of the plan. The S rows changed the architecture (output start and port
-closing at reset), and the table covers those changes too.
+closing at reset), and the table covers those changes too. Rows R12 to R16 are the findings on
+the plan of release 1.2 (spare cells and the output hold of revision ``ssa_960_m1``).
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +93,53 @@ closing at reset), and the table covers those changes too.
      - The RTL is judged at 1,041.7 ps. The base closes with 36 ps of extra setup margin and
        counts the endpoints within 36 ps.
      - Placed timing report at 1,041.7 ps in the run records
+   * - R12
+     - With the column taking a shot every 8 cycles, the deflection sequencer still holds up to
+       about 260 shots (some 2 us) when ``STATUS[2]`` falls, so a host that calibrates as soon
+       as ``STATUS[2]`` reads 0 exposes them during calibration.
+     - serious
+     - ``STATUS[2]`` means that every word of the committed segment has been accepted at the
+       shot port. The host's procedure in the integration notes also waits for the sequencer's
+       own buffer to drain.
+     - Test ``hold_status`` of revision ``ssa_960_m1`` (``shot_ready`` at one shot in eight,
+       ``STATUS[2]`` read at 1 until the last word is accepted); integration notes, section
+       "Output hold"
+   * - R13
+     - A hold that acts once a segment's first word has left is no safe start: a marker waiting
+       in the skid buffer cannot be withdrawn, and a segment whose first sub-field is 0xEE is
+       taken about 1,900 cycles before its first word leaves.
+     - serious
+     - The hold acts only at the commit point, the cycle in which the interleaver takes a
+       segment. A committed segment is sent in full, a write in the commit cycle may go either
+       way, and no segment commits after the write's ``reg_ack``.
+     - Tests ``hold_commit`` and ``hold_sweep`` of revision ``ssa_960_m1`` (every write offset
+       around commit, with and without a marker and with the late sub-field 0xEE)
+   * - R14
+     - A gated ``CONTROL`` bit in the RTL cannot be proved equal to a layout whose spare flops
+       sit on the ungated clock, and a "nearest" reset copy can be one of ``clk_reg``.
+     - serious
+     - ``CONTROL`` is an ungated register with a load-enable multiplexer, an exception to the
+       clock-gating rule written in the RTL patch and the specification. RTL and layout take the
+       same registered reset copy of ``clk_core``.
+     - Equivalence in the signoff run of revision ``ssa_960_m1``; test ``hold_reset`` (a core
+       reset clears the bit, a register-port reset leaves it)
+   * - R15
+     - After the 960 MHz rounds many endpoints sit within 35 ps at SS, and a spare gate with a
+       detour of up to 25 um costs tens of ps with no resizing allowed.
+     - moderate
+     - Each cut net is chosen by its worst slack at SS on the 960 MHz database, which must
+       exceed the inserted delay and detour plus the margin derived in the specification.
+       Registered levels are cut, not per-cycle enables.
+     - Record of the metal change (slack through each cut net before and after) and the signoff
+       run of revision ``ssa_960_m1`` (setup at SS, hold at FF)
+   * - R16
+     - A 15 um radius needs a 15 um grid, some 2,000 spare cells (4%) against the planned 1% to
+       2%.
+     - moderate
+     - A 25 um grid: 35 groups in the logic band and three in each pin channel, 852 cells. The
+       specification gives the dropped positions and both utilization figures.
+     - Floorplan check (spare places, mix, ties, loose outputs, chains), seen failing on a moved
+       group and on a connected spare output; placement record of the spare cells
    * - S1
      - ``rst_core_n`` falls in the setup window of a ``clk_reg`` edge as the core's acknowledge
        arrives. The reset synchronizer's falling output reaches the bridge flops unsynchronized,

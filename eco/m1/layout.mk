@@ -25,7 +25,8 @@ M1_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .DELETE_ON_ERROR:
 .PHONY: revision-m1 own-checks-m1 m1-four-state m1-check-final m1-layout FORCE
 
-revision-m1: $(M1_DIR)/6_final.gds
+# The signoff run of the revision reads the resynthesized patched RTL as well.
+revision-m1: $(M1_DIR)/6_final.gds $(M1_DIR)/synth/1_2_yosys.v
 	$(REVISION_M1_ENV) $(MAKE) --no-print-directory -f flow/views.mk BUILD_DIR=$(M1_DIR) views
 
 # content stamps
@@ -45,7 +46,7 @@ define m1_layout_run
 endef
 
 # metal change
-$(M1_LAYOUT_STAMPS)/metal: eco/m1/metal.tcl eco/m1/hold_wires.tcl flow/scripts/eco_procs.tcl flow/scripts/settings.tcl \
+$(M1_LAYOUT_STAMPS)/metal: eco/m1/metal.tcl flow/scripts/eco_procs.tcl flow/scripts/settings.tcl \
   flow/scripts/read_corners.tcl $(M1_SDC) FORCE
 	@for file in $(M1_BASE_DB) $(M1_BASE_SPEF); do \
 	  test -f $$file || { echo "base $$file is missing"; exit 1; }; \

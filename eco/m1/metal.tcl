@@ -23,7 +23,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef -corner slow $base_spef
 read_spef -corner fast $base_spef
 source $flow_scripts/eco_procs.tcl
-source eco/m1/hold_wires.tcl
+global_route -start_incremental
 
 # The worst setup slack at SS through a cut, less the delay that the spare gates and their
 # wires add to it, must stay above this margin (derivation in the specification's section
@@ -812,40 +812,21 @@ dict for {name net} $tapped {
 }
 
 # routing of the changed nets
-# Every net whose pins changed loses its wires. Every other net is held, so that the global
-# and detailed routers see only the changed nets, and its wires stay as they are. No cell is
-# placed, so there is no legalization and the fill stays.
+# Every net whose pins changed loses its wires and is routed again, as in the ECO rounds, and
+# every other net keeps its wires. No cell is placed, so there is no legalization and the
+# fill stays.
 set changed_nets [dict create]
 dict for {name terms} [net_connections] {
   if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $terms} {
     dict set changed_nets $name [$block findNet $name]
   }
 }
-set others {}
 set old_lengths [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  $net clearGuides
-  if {[dict exists $changed_nets [$net getName]]} {
-    dict set old_lengths [$net getName] [wire_length $net]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  } else {
-    lappend others $net
-  }
+dict for {name net} $changed_nets {
+  dict set old_lengths $name [wire_length $net]
 }
-set held [hold_wires $others]
-puts "metal change: [dict size $changed_nets] changed nets to route, [expr {[llength $held] / 2}] nets held"
-
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_iterations 30 -congestion_report_file $reports/metal_congestion.rpt -verbose
-# The held nets' pins get no access points from the router, which then stops on writing
-# them (DRT-0300). Every pin keeps the access points that the base route stored instead.
-detailed_route -no_pin_access -output_drc $reports/metal_drc.rpt -verbose 1
-release_wires $held
+puts "metal change: [dict size $changed_nets] changed nets to route"
+route_nets $changed_nets metal
 dict for {name net} $changed_nets {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     error "metal change: changed net $name has no wire after routing"
@@ -940,7 +921,7 @@ dict for {name length} $old_lengths {
   puts $report [format "%-28s %6d %14.1f %14.1f" $name [llength [$net getITerms]] $length [wire_length $net]]
 }
 puts $report ""
-puts $report "[dict size $changed_nets] nets changed their pins and were routed again, every other wire was held"
+puts $report "[dict size $changed_nets] nets changed their pins and were routed again, every other wire was kept apart from the nets that the log names as meeting a pin on a gcell line"
 puts $report "cells added 0, removed 0, moved 0, resized 0"
 close $report
 

@@ -30,6 +30,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare flip-flops
+# The spare flip-flops of clk_core lie on a 25 um grid over the whole standard-cell area,
+# pin channels included. Left on the root, they widened the register tree from the ungated
+# flops' region over the whole core and deepened it, and its earliest flop came 29 ps before
+# 1.1's (build B12: skew 115.2 ps at SS). They are taken off the root while the tree is built.
+set spare_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(g[0-9]+)_flop[0-9]+$} [$inst getName] -> group]} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    dict lappend spare_clock_pins $group $clock_pin
+  }
+}
+puts "spare flip-flops taken off clk_core [llength [concat {*}[dict values $spare_clock_pins]]]"
+
 # clock gate clones
 # Placement follows the data, so the flops behind one gate can lie far apart (the flops of
 # a directory entry spread by the read multiplexer over up to 90 um). Each gate's flops are
@@ -169,6 +184,68 @@ clock_tree_synthesis \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# A spare group within 20 um of an ungated flop joins that flop's leaf net. The flops of a
+# group farther away (1.2's first tree had groups up to 148 um from the nearest one, and a
+# clock-pin slew of 216 ps at SS) get a buffer beside them, fed by the nearest leaf of the
+# gate tree, whose buffer delay stands in for the clock gate's.
+proc leaf_sinks {pattern} {
+  global block
+  set sinks {}
+  foreach net [$block getNets] {
+    if {![string match $pattern [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $net $x $y]
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "no clock tree leaf net $pattern"
+  }
+  return $sinks
+}
+
+proc nearest_sink {sinks x y} {
+  set best {}
+  foreach sink $sinks {
+    lassign $sink net sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {[llength $best] == 0 || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  return $best
+}
+
+set register_sinks [leaf_sinks clknet_leaf_*_clk_core_regs]
+set gate_sinks [leaf_sinks clknet_leaf_*_clk_core]
+set spare_reach [ord::microns_to_dbu 20.0]
+set spare_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set spare_buffers 0
+dict for {group clock_pins} $spare_clock_pins {
+  lassign [group_centre $clock_pins] x y
+  lassign [nearest_sink $register_sinks $x $y] net distance
+  if {$distance > $spare_reach} {
+    lassign [nearest_sink $gate_sinks $x $y] input_net distance
+    set buffer [odb::dbInst_create $block $spare_buffer_master clkbuf_spare_$group]
+    set net [odb::dbNet_create $block clknet_spare_$group]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    place_at $buffer [list $x $y]
+    incr spare_buffers
+  }
+  foreach clock_pin $clock_pins {
+    $clock_pin connect $net
+  }
+  puts [format "spare group %s: %d flops on %s, %.1f um from its nearest sink" $group \
+    [llength $clock_pins] [$net getName] [ord::dbu_to_microns $distance]]
+}
+puts "spare clock buffers $spare_buffers"
+
 # The SRAM clocks are balanced against the legal tree, since legalizing the tree and the
 # clones moves the flops' mean by about 30 ps.
 detailed_placement
@@ -197,6 +274,11 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 set target [expr {$arrival_sum / $flops}]
 puts [format "flop mean arrival at the slow corner %.1f ps over %d flops" $target $flops]
+
+set spare_arrivals [lsort -real [lmap clock_pin [concat {*}[dict values $spare_clock_pins]] {
+  rise_arrival [[$clock_pin getInst] getName]/CLK
+}]]
+puts [format "spare flop arrival at the slow corner %.1f to %.1f ps" [lindex $spare_arrivals 0] [lindex $spare_arrivals end]]
 
 set tree_buffers {}
 set front [list $root_net]

@@ -78,6 +78,14 @@ proc route_changes {before stage} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  route_nets $changed_nets $stage
+  place_fill
+}
+
+# The changed nets lose their wires and are routed again, every other net keeps its wire.
+# The session must have started an incremental global route.
+proc route_nets {changed_nets stage} {
+  global block build_dir signal_layers
   dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -87,7 +95,6 @@ proc route_changes {before stage} {
   global_route -end_incremental
   if {[dict size $changed_nets] == 0} {
     puts "$stage: no net to route"
-    place_fill
     return
   }
 
@@ -159,8 +166,6 @@ proc route_changes {before stage} {
     }
     puts "$stage: no access point on $inst_name/$pin, retry $retries with the wires of $names removed"
   }
-
-  place_fill
 }
 
 # signal nets with a wire that ends on one of their pins at a gcell line
