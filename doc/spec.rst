@@ -656,6 +656,33 @@ flip-flops are not, because the chain stitch, the clock tree and hold repair on 
 their pins, and the flow never chooses a scan flop as a new size. The timing ECO of the 960 MHz revision leaves them
 alone too.
 
+A metal-only change cuts an existing net only where the worst setup slack at SS through the
+moved loads, on the extracted 960 MHz database, stays at least 30 ps once the spare gates and
+their wires are added. Before routing, the change script times each new wire as 1.5 times its
+Manhattan span with the platform's mean signal-layer resistance and capacitance. The margin
+covers two errors, both measured on the first trial of the output hold (run MC1, on the 960 MHz
+database of build B12):
+
+.. list-table:: Setup margin of a metal-only change
+   :header-rows: 1
+
+   * - Error
+     - Seen in MC1
+     - Allowed
+   * - Estimated against extracted slack through a change
+     - 17.6 ps worse extracted (``CONTROL`` D: 277.8 ps estimated, 260.2 ps extracted)
+     - 20 ps
+   * - The flow's timing of the extracted layout against sign-off's
+     - 4.2 ps (worst setup +12.0 ps in the flow, +7.8 ps in sign-off)
+     - 10 ps
+   * - Margin
+     -
+     - 30 ps
+
+New paths must keep 5 ps of hold at FF on the estimate. The estimate was pessimistic for hold
+in MC1 (28.0 ps estimated and 62.3 ps extracted at ``CONTROL`` D), and the flow and sign-off
+gave the same worst hold slack (+7.1 ps at FF).
+
 Timing budgets
 --------------
 

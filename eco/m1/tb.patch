@@ -8,7 +8,29 @@
    localparam logic [15:0] ADDRESS_COUNTERS = 16'h020;
    localparam logic [15:0] ADDRESS_DOSE_WEIGHT = 16'h100;
    localparam logic [15:0] ADDRESS_SUBFIELD = 16'h400;
-@@ -262,7 +263,8 @@
+@@ -27,6 +28,8 @@
+   localparam int SEGMENT_SHOTS = 2048;
+ 
+   localparam real CYCLES_PER_SHOT_LIMIT = 5.0;
++  // the output hold costs no cycle with HOLD_OUTPUT at 0, so the workload takes the cycles of the base revision
++  localparam longint BASE_WORKLOAD_CYCLES = 42100;
+   localparam int PAUSE_LIMIT = 3000;
+   // with shot_ready high one cycle in eight a pause is seen rounded up to the next ready cycle
+   localparam int PAUSE_SAMPLING = 7;
+@@ -40,8 +43,10 @@
+   localparam int BRIDGE_CLOSE_EDGES = 4;
+   // after the release the ports stay closed through the reset chain, at least seven edges
+   localparam int REOPEN_EDGES = 7;
+-  // the bridge sees the core leave reset through a synchronizer and two flops
+-  localparam int CORE_SEEN_EDGES = 4;
++  // the bridge sees the core leave reset through a reset chain of seven clk_reg flops, and an access then
++  // passes the request flop, the acknowledge synchronizer and the reg_ack flop, so reg_ack rises at the
++  // eleventh edge at the earliest
++  localparam int CORE_SEEN_EDGES = 11;
+ 
+   localparam int STALL_CYCLES = 60000;
+   localparam int ACCESS_TIMEOUT = 4000;
+@@ -262,7 +267,8 @@
    endfunction
  
    task automatic load_case(input string name);
@@ -18,7 +40,7 @@
      case_name = name;
      $readmemh({folder, "setup.hex"}, setup_memory);
      $readmemh({folder, "figures.hex"}, figure_memory);
-@@ -353,6 +355,7 @@
+@@ -353,6 +359,7 @@
        16'h010: return "SEGMENTS_IN";
        16'h014: return "SEGMENTS_OUT";
        16'h018: return "SHOTS_OUT";
@@ -26,7 +48,7 @@
        16'h020: return "OVERFLOW_SEGMENTS";
        16'h024: return "DROPPED_SHOTS";
        16'h028: return "TRIANGLE_ERRORS";
-@@ -414,12 +417,17 @@
+@@ -414,12 +421,17 @@
    int segment_change_longest [SEGMENT_SLOTS];
    longint last_shot_cycle = -1;
    longint segment_last_cycle [SEGMENT_SLOTS];
@@ -44,7 +66,7 @@
    function automatic bit core_port_closed();
      return (!rst_core_n && core_low_edges > CLOSE_EDGES) || (rst_core_n && core_high_edges <= REOPEN_EDGES);
    endfunction
-@@ -443,6 +451,10 @@
+@@ -443,6 +455,10 @@
        return;
      end
      segment = word_segment[next_word];
@@ -55,7 +77,16 @@
      if (word !== word_memory[next_word + 1]) begin
        mismatches++;
        report_error($sformatf("%s word %0d (segment %0d, word %0d of %0d): got %016h (%s), expected %016h (%s)",
-@@ -635,6 +647,10 @@
+@@ -547,7 +563,7 @@
+       else if (!rst_core_n && core_fall_reg_edges > BRIDGE_CLOSE_EDGES)
+         report_error($sformatf("reg_ack %0d clk_reg edges into a core reset", core_fall_reg_edges));
+       else if (rst_core_n && core_rise_reg_edges <= CORE_SEEN_EDGES)
+-        report_error($sformatf("reg_ack %0d clk_reg edges after rst_core_n rose, before the bridge can see the core",
++        report_error($sformatf("reg_ack %0d clk_reg edges after rst_core_n rose, before an access can pass the bridge",
+                                core_rise_reg_edges));
+       else if (!reg_req) report_error("reg_ack without a request");
+       if (ack_before) report_error("reg_ack high for two clk_reg cycles");
+@@ -635,6 +651,10 @@
    // register host: drives on the falling edge of clk_reg and holds the request until reg_ack
    bit host_busy = 1'b0;
    real request_time = 0.0;
@@ -66,7 +97,7 @@
    real ack_time = 0.0;
    int request_shots = 0;
    event request_raised;
-@@ -668,6 +684,8 @@
+@@ -668,6 +688,8 @@
      reg_wdata = data;
      request_time = $realtime;
      request_shots = dut_shots;
@@ -75,7 +106,7 @@
      ->request_raised;
      forever begin
        @(posedge clk_reg or negedge rst_reg_n);
-@@ -684,6 +702,8 @@
+@@ -684,6 +706,8 @@
      done = 1'b1;
      read_data = reg_rdata;
      ack_time = $realtime;
@@ -84,7 +115,7 @@
      if (write && read_data !== 32'd0)
        report_error($sformatf("reg_rdata %08h with the acknowledge of a write to %s", read_data, register_name(address)));
      if (!keep) begin
-@@ -785,6 +805,7 @@
+@@ -785,6 +809,7 @@
        segment_change_idle[s] = 0;
        segment_change_longest[s] = 0;
        segment_last_cycle[s] = -1;
@@ -92,7 +123,38 @@
      end
    endtask
  
-@@ -1358,7 +1379,7 @@
+@@ -939,6 +964,9 @@
+     if (cycles_per_shot > CYCLES_PER_SHOT_LIMIT)
+       report_error($sformatf("%0.3f clk_core cycles per shot, the limit is %0.1f", cycles_per_shot,
+                              CYCLES_PER_SHOT_LIMIT));
++    if (last_word_cycle - first_figure_cycle + 1 != BASE_WORKLOAD_CYCLES)
++      report_error($sformatf("workload took %0d clk_core cycles, the base revision takes %0d",
++                             last_word_cycle - first_figure_cycle + 1, BASE_WORKLOAD_CYCLES));
+   endtask
+ 
+   task automatic test_random();
+@@ -1089,7 +1117,7 @@
+   endfunction
+ 
+   task automatic build_sparse_case();
+-    int fixed [2][4] = '{'{8'h00, 8'h22, 8'h40, 8'h31}, '{8'h00, 8'h04, 8'h05, -1}};
++    int fixed [3][4] = '{'{8'h00, 8'h22, 8'h40, 8'h31}, '{8'h00, 8'h04, 8'h05, -1}, '{8'hEE, 8'hDD, 8'hF1, -1}};
+     logic [23:0] field = 24'(random_word());
+     bit field_known = 1'b0;
+     logic [23:0] previous = '0;
+@@ -1107,8 +1135,9 @@
+       int keys [12];
+       int key_count = 0;
+ 
+-      // the first two sets must leave as (2,2), (0,4), (0,0), (1,3) and as (4,0), (0,0), (5,0)
+-      if (s < 2) begin
++      // the first three sets must leave as (2,2), (0,4), (0,0), (1,3), as (4,0), (0,0), (5,0) and as (14,14), (1,15),
++      // (13,13). The third puts in class C0 only (14,14), the last sub-field that the order engine scans in a class.
++      if (s < 3) begin
+         for (int i = 0; i < 4 && fixed[s][i] >= 0; i++) begin
+           keys[i] = fixed[s][i];
+           key_count++;
+@@ -1358,7 +1387,7 @@
      for (int c = 0; c < 8; c++) expect_register(16'(ADDRESS_COUNTERS + 4 * c), 32'd0, "after reset");
      for (int d = 0; d < 32; d++) expect_register(16'(ADDRESS_DOSE_WEIGHT + 4 * d), WEIGHT_RESET, "after reset");
      for (int k = 0; k < 256; k += 51) expect_register(16'(ADDRESS_SUBFIELD + 4 * k), 32'd0, "after reset");
@@ -101,7 +163,20 @@
      expect_register(16'h040, 32'd0, "unmapped");
      expect_register(16'h0FC, 32'd0, "unmapped");
      expect_register(16'h180, 32'd0, "unmapped");
-@@ -1718,6 +1739,611 @@
+@@ -1409,9 +1438,11 @@
+       expect_register(address, prior, "after a write to a read-only total");
+     end
+ 
+-    // weight writes during segments, one segment at a time
++    // weight writes during segments, one segment at a time, from the weights written by the case
+     for (int d = 0; d < 32; d++) begin
+       reg_read(16'(ADDRESS_DOSE_WEIGHT + 4 * d), value);
++      if (value !== {24'd0, weights_now[d]})
++        report_error($sformatf("DOSE_WEIGHT[%0d] reads %08h after the case, which wrote %02h", d, value, weights_now[d]));
+       weights_now[d] = value[7:0];
+     end
+     for (int k = 0; k < 256; k++) view_table[k] = 32'd0;
+@@ -1718,6 +1749,611 @@
      $display("FIGURE discarded_acks %0d", discarded_acks);
    endtask
  
@@ -713,7 +788,7 @@
    initial begin
      read_options();
      reset_weights();
-@@ -1749,7 +2375,7 @@
+@@ -1749,7 +2385,7 @@
        "reset_core": test_reset(1'b1, 1'b0);
        "reset_reg": test_reset(1'b0, 1'b1);
        "reset_both": test_reset(1'b1, 1'b1);
