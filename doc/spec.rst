@@ -640,21 +640,21 @@ each flip-flop's D to its tie-low cell, and no spare output is connected. Spare 
 ``clk_core`` at the root, ungated, so that a metal change can use them for any core state. The
 tree stage takes them off the root while the tree is built. A group within 20 um of an ungated
 flop then joins that flop's leaf net, and the flops of a group farther away take a ``BUFx6f``
-beside them, fed by the nearest leaf of the gate tree, whose delay stands in for that of a
-clock gate. So each spare flip-flop is a sink of its nearest leaf. Left on the root while the
-tree was built (build B12), the 106 spare flip-flops widened the ungated register tree over the
-whole core, its earliest flop came 29 ps earlier than in release 1.1, and ``clk_core`` skew
-reached 115.2 ps at SS against the target of 108 ps. Hung on register leaves alone, groups in
-the pin channels lay up to 148 um from the nearest one, with a clock-pin slew of 216 ps at SS
-after the first tree stage of build B13. The two ``clk_reg`` spare flip-flops stay on their own
-tree. All spare flip-flops are stitched into the chains of their clock like every other flop, so they are tested, and a change only moves D. The ASAP7 scan flops have
-no asynchronous reset, so a spare flip-flop that must reset takes a registered reset copy of its
-own clock domain through a spare gate. The groups are placed after the macros and the power grid
-and before global placement and are fixed, so that placement works round them. Spare gates and
-tie cells are also marked don't-touch, so that no repair step resizes or removes them. The spare
-flip-flops are not, because the chain stitch, the clock tree and hold repair on shift steps connect
-their pins, and the flow never chooses a scan flop as a new size. The timing ECO of the 960 MHz revision leaves them
-alone too.
+beside them, fed by the nearest leaf of the gate tree, whose delay stands in for that of a clock
+gate. So each spare flip-flop is a sink of its nearest leaf. Left on the root while the tree was
+built (build B12), the 106 spare flip-flops widened the ungated register tree over the whole core,
+its earliest flop came 29 ps earlier than in release 1.1, and ``clk_core`` skew reached 115.2 ps
+at SS against the target of 108 ps. Hung on register leaves alone, groups in the pin channels lay
+up to 148 um from the nearest one, with a clock-pin slew of 216 ps at SS after the first tree
+stage of build B13. The two ``clk_reg`` spare flip-flops stay on their own tree. All spare
+flip-flops are stitched into the chains of their clock like every other flop, so they are tested,
+and a change only moves D. The ASAP7 scan flops have no asynchronous reset, so a spare flip-flop
+that must reset takes a registered reset copy of its own clock domain through a spare gate. The
+groups are placed after the macros and the power grid and before global placement and are fixed,
+so that placement works round them. Spare gates and tie cells are also marked don't-touch, so that
+no repair step resizes or removes them. The spare flip-flops are not, because the chain stitch,
+the clock tree and hold repair on shift steps connect their pins, and the flow never chooses a
+scan flop as a new size. The timing ECO of the 960 MHz revision leaves them alone too.
 
 A metal-only change cuts an existing net only where the worst setup slack at SS through the
 moved loads, on the extracted 960 MHz database, stays at least 30 ps once the spare gates and

@@ -315,3 +315,49 @@ Not done
 
 * The hold buffers' switching power was not recovered, since the longer chain steps cost as
   much (above).
+
+Summary from the project's front page
+-------------------------------------
+
+Until release 1.2 the front page of the repository carried this account of release 1.1.
+
+Release 1.1's flow is that of commit be9a1fa. Two builds of it, B11 in the working checkout and
+C11 in a fresh clone with an empty build folder and an empty HOME, gave identical databases and
+views of both revisions (run RP4, ``reproducibility.rst``). Run SO14, ``signoff run
+signoff/ssa.toml --record`` on B11's 928 MHz layout, ends SIGNOFF PASS with 28 checks passed, and
+run SV14 on its 960 MHz layout ends SIGNOFF PASS with 29 checks passed. Both wrote their figures
+into ``runs/signoff.csv``. Release 1.1 is commit a0c344e and is signed off. Run CB2, one ``make
+signoff`` of that commit in a fresh clone with an empty build folder and an empty HOME, built
+both revisions, ended SIGNOFF PASS for ``ssa`` (29 passed, ``record`` 25 of 25 figures within the
+record) and for ``ssa_960`` (30 passed, ``record`` 26 of 26), passed every own check of both
+revisions, and exited with status 0 after 5 h 18 min. Its databases and views have the same
+SHA-256 sums as B11's and C11's. From the same commit, on C11's databases, ``signoff run
+--release`` ended SIGNOFF PASS on both configurations with nothing open: run RL3 on the 928 MHz
+revision (29 passed, ``record`` 25 of 25) and run RL4 on the 960 MHz revision (30 passed,
+``record`` 26 of 26). Release 1.1 meets the targets of its hold buffer work: 1,091 hold buffers
+(at most 1,500) and 59,713 placed cells (at most 60,000) on the routed 928 MHz layout, with every
+sign-off check passing.
+
+Its targets, from B11's databases (sign-off runs SO14 and SV14):
+
+=====================================  ==========================  ==========================
+Target                                 928 MHz revision            960 MHz revision
+=====================================  ==========================  ==========================
+Setup slack at SS, extracted           +20.2 ps                    +13.9 ps
+Hold slack, worst of SS and FF         +6.8 ps at FF               +6.8 ps at FF
+Placed cells (taps and fill aside)     59,713, 1,091 hold buffers  59,713
+Changed instances (limit 4%)                                       20 (0.033%)
+``clk_core`` skew at SS                78.6 ps                     same tree
+SLVT share                             7.2%                        7.2%
+Static IR drop, VDD and VSS            0.34% and 0.37%             0.35% and 0.37%
+Workload power                         83.3 mW                     84.8 mW
+=====================================  ==========================  ==========================
+
+Open items of release 1.1:
+
+* The hold buffers' switching power was not recovered: the chains ordered on the clock tree
+  have about twice the step length (62.7 against 29.0 mm), whose wire loads the flops'
+  functional outputs, and the logic's workload power is 12.16 mW against 12.10 mW in E6.
+* The ECO stage's repairs see no wire on the nets they create, and its rerouted nets can come
+  out longer than their estimate. The threshold swap stage on the extracted ECO layout catches
+  what this leaves and stops the build if swaps do not close setup.

@@ -137,9 +137,63 @@ Causes and fixes:
   like the scan outputs. This needs a new build from placement, which was not run.
 * The SLVT check's test could not write its bad copy, because the spare gates are don't-touch
   (``ODB-0368``). The test now leaves don't-touch cells alone, and passes again.
-* The clock skew is open.
+* The clock skew: see build B13 below.
 
-The 960 MHz rounds on B12 (run V15) reached round 3, which was stopped at the end of the session.
-Rounds 1 and 2 changed 31 of 60,837 instances (0.05%: 29 threshold swaps and 2 resized cells),
-none of them a spare cell, and closed setup at 1,041.7 ps from -18.8 ps. The 960 MHz signoff run
-did not run.
+The 960 MHz rounds on B12 (run V15) changed 31 of 60,837 instances in rounds 1 and 2 (0.05%: 29
+threshold swaps and 2 resized cells), none of them a spare cell, and closed setup at 1,041.7 ps
+from -18.8 ps. Round 3, the final stage and the views of that revision ran to the end, and its
+database is the base of the metal change's trials MC1 and MC2 (``metal_change.rst``). No 960 MHz
+signoff run was made on B12.
+
+Clock tree with spare flip-flops (build B13)
+--------------------------------------------
+
+In B12 the spare flip-flops stayed on the root while the tree was built. The tree builder then
+put them with the ungated flops on one register tree, whose region grew from 101 x 134 um to
+115 x 192 um (in its own units) and whose paths grew from 4 or 5 to 6 buffers. The tree stage
+now takes them off the root while the tree is built and hangs them on afterwards
+(specification, section "Spare cells"). Build B13 (placement of commit 5673918, later stages of commit e5e8e1f, whose tree stage
+holds the second way) tried two ways:
+
+.. list-table:: Tree stage of B13, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - CB2 (release 1.1)
+     - Register leaves alone
+     - Register leaf within 20 um, else a buffer on a gate-tree leaf
+   * - Farthest spare group from its leaf's nearest sink
+     -
+     - 148.2 um
+     - 86.3 um to a buffer input, 29 groups buffered
+   * - Worst clock-pin slew
+     - 96.1 ps
+     - 216.3 ps
+     - 80.2 ps
+   * - Spare flop arrival (flops' mean 354.2 ps)
+     -
+     -
+     - 310.7 to 361.9 ps
+   * - Setup after the stage
+     - +42.7 ps
+     -
+     - +35.5 ps
+
+The first way left groups in the pin channels far from any ungated flop, and the build was
+stopped after the tree stage. The second way went on through the route, ECO, final stage and
+views. On the extracted final layout ``clk_core`` skew at SS is 109.3 ps (limit 108 ps), from
+300.1 to 409.4 ps. The earliest six flops are not spare flops: they are ``fetch_word[4]`` to
+``fetch_word[9]`` of merge leaf 0, whose clock gate the tree builder hung on a level-5 net
+(``clknet_5_6_0_clk_core``, six sinks) instead of a leaf. On the route stage's extraction they
+arrive at 308.9 ps and the next flop at 327.4 ps, so without them the skew would have been
+90.4 ps.
+
+Fix, tried at the tree stage only: a clock gate whose flops arrive more than 45 ps ahead of the
+flops' mean of ``clk_core`` gets a ``BUFx6f`` in front of its clock pin. On B13's placement it
+buffers that one gate (first flop at 294.6 ps against a mean of 354.3 ps at the tree stage), and
+the stage's setup skew report falls from 155.7 to 145.5 ps with the same setup slack (+35.5 ps).
+No build has run with it yet.
+
+B13's routed base, counted by ``scripts/cell_origins.tcl``: 59,830 placed cells other than spare
+cells (target 60,000), 1,048 hold buffers (target 1,500), 852 spare cells (1.40%), 16 scan input
+buffers and 29 spare clock buffers among the others.

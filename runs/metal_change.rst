@@ -1,0 +1,125 @@
+Metal-only change ssa_960_m1 (runs MC1 to MC3)
+==============================================
+
+Revision ``ssa_960_m1`` adds register ``CONTROL`` (bit 0 ``HOLD_OUTPUT``) to the 960 MHz revision
+in metal alone. ``eco/m1/metal.tcl`` reads the routed 960 MHz database and its extracted
+parasitics, finds its anchors by name (the flops ``u_segment_control.out_start``,
+``u_reg_file.held_low[0]``, ``u_reg_bridge.access_wdata[0]`` and ``u_core_reset.tail``, and the
+synthesized gates of the write decode, slot decode, accept and read multiplexer), traces every
+connection through repair buffers, and checks the function of each decode net over the
+registers that feed it with the cell functions of the kit's Liberty. It then takes two spare
+groups: one beside the register file for the write decode, the ``CONTROL`` flop and its read
+(OR2, INVx1, AO22, NOR2, SDFH, INVx2, OAI21), and one beside ``out_start`` for the hold of the
+offer (NOR2, AOI21, INVx1, OR2). Three existing nets are cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Loads moved to a spare gate
+     - Why this net
+   * - ``out_start`` (QN) to the accept gates
+     - the two gates that make ``u_interleaver.accept``
+     - a registered level that changes once a segment
+   * - D of ``out_start``
+     - the flop's D, now ``~reset & (finish_last | out_start & hold)``
+     - registered, 630 ps of slack at SS
+   * - D of ``held_low[0]``
+     - the read data flop of bit 0, now ``low_word[0] | (slot 7 & hold)``
+     - registered, 205 ps of slack at SS
+
+No cell is added, removed, moved, resized or swapped, and the fill stays. The script fails if
+any cut or tapped net keeps less than the setup margin of 30 ps at SS on its estimate, or if a
+new path keeps less than 5 ps of hold at FF after at most four spare buffers. The margin is
+derived in the specification's "Spare cells" section from MC1.
+
+MC1: first form, on the 960 MHz database of build B12
+-----------------------------------------------------
+
+The first form of the script held every unchanged net's wire as special wiring while the
+detailed router ran with ``-no_pin_access``, so that only the 21 changed nets were routed. It
+ran on the 960 MHz database of build B12 (commit f6743a9) in a development folder, and the
+revision's timing, final stage and views followed. The OpenSTA reports on the extracted layout
+met timing (worst setup +12.0 ps at SS, worst hold +7.1 ps at FF).
+
+Run ST1, a signoff run of ``signoff/ssa_960_m1.toml`` with its files pointed at MC1, ended
+SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[7]
+   FAIL  routing      5 of 7 items passed
+           fail rules/Corner_Spacing/M2: 1 ... _46979_ and net9585 at 111.732 115.731 um
+           fail rules/Corner_Spacing/M3: 4 ... _02165_ and net9585 at 145.287 77.700 um, ...
+   FAIL  drc          3 of 4 items passed
+           fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+Equivalence of the changed layout with the resynthesized patched RTL passed, and so did
+gate-level simulation and the frozen check (0 cells added, removed, resized or moved, 21 nets
+routed again). The electrical failure belongs to B12's base (fixed in placement since). The
+corner spacing errors sit on two of the tapped nets that were routed again: the router did
+not see them against the held wiring. The script now routes the changed nets the way the ECO
+rounds do (``route_nets`` in ``flow/scripts/eco_procs.tcl``): every net gets new guides, the
+unchanged ones keep their wires, and the detailed router works over the whole die.
+
+MC2: ECO routing, same database
+-------------------------------
+
+MC2 ran the changed script on the same B12 database (4 threads, beside the route stage of build
+B13). 21 nets changed their pins, and 47 more that meet a pin on a gcell line were routed again.
+The detailed router started from 289 violations, had 0 after its fourth pass, and took 39 min 38
+s. The spare cells used and the cuts are those of MC1:
+
+.. code-block:: text
+
+   nets cut
+   cut                            net        setup SS    hold FF  estimate SS
+   out_start to the accept gates  _01030_       333.0       65.6        238.9
+   out_start D                    _12795_       629.7       54.8        548.0
+   held_low[0] D                  _11819_       205.2       39.3        145.2
+
+   new nets, routed: 44.1 um in all (m1_held_low_0_d 15.8 um the longest)
+
+On the extracted layout (``eco/m1/report.tcl``, one corner a session), worst slack through each
+change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Setup at SS
+     - Hold at FF
+   * - ``out_start`` to the accept gates
+     - 228.3 ps
+     - 81.6 ps
+   * - D of ``out_start``
+     - 552.9 ps
+     - 59.4 ps
+   * - D of ``held_low[0]``
+     - 143.7 ps
+     - 47.5 ps
+   * - D of ``CONTROL`` (``spare_g11_flop0``)
+     - 258.1 ps
+     - 51.8 ps
+
+The whole design has +11.9 ps of setup at SS and +7.1 ps of hold at FF there, as the 960 MHz
+database had.
+
+Run ST2, the signoff run on MC2 (files pointed at its folder, run on the patched testbench of
+commit 2f84e62), ended SIGNOFF FAIL with 28 checks passed. Routing and DRC now pass, and
+``frozen`` gives 0 cells added, removed, resized or moved and 28 nets routed again. Setup is
++6.9 ps at SS and hold +7.1 ps at FF, power 85.34 mW. The two failures are not the change's:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[7]
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for ssa_960_m1: run once with --record, and commit it
+
+``scan_in[7]`` has no port buffer in B12's base (fixed in placement since, run SO15), and the
+revision had no record yet.
