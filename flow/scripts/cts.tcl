@@ -280,6 +280,55 @@ set spare_arrivals [lsort -real [lmap clock_pin [concat {*}[dict values $spare_c
 }]]
 puts [format "spare flop arrival at the slow corner %.1f to %.1f ps" [lindex $spare_arrivals 0] [lindex $spare_arrivals end]]
 
+# early gates
+# The tree builder can hang a clock gate on a net above its leaves. In build B13 the fetch
+# gate of merge leaf 0 hung on a level-5 net, and its six flops came 18 ps ahead of every other
+# flop at SS after routing, which set the skew. A gate whose flops arrive more than 45 ps ahead
+# of the flops' mean of clk_core gets a buffer in front of its clock pin.
+set early_gates {}
+set early_index 0
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock clk_reg -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set arrivals {}
+  foreach iterm [$gated_net getITerms] {
+    set pin_name [[$iterm getInst] getName]/CLK
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![dict exists $register_clock_pins [get_full_name [get_pins $pin_name]]]} {
+      lappend arrivals [rise_arrival $pin_name]
+    }
+  }
+  if {[llength $arrivals] > 0 && [tcl::mathfunc::min {*}$arrivals] < $target - 45.0} {
+    lappend early_gates $inst [tcl::mathfunc::min {*}$arrivals]
+  }
+}
+foreach {inst arrival} $early_gates {
+  set clock_pin [$inst findITerm CLK]
+  set input_net [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] clkbuf_early_[incr early_index]]
+  set net [odb::dbNet_create $block clknet_early_$early_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "early gate %s: first flop at %.1f ps, buffered" [$inst getName] $arrival]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 set tree_buffers {}
 set front [list $root_net]
 while {[llength $front] > 0} {
