@@ -37,10 +37,11 @@ State of the revisions
 Release 1.1 (commit a0c344e) is the signed-off release: runs SO14 and SV14 end SIGNOFF PASS,
 ``signoff run --release`` passed on both revisions (runs RL3 and RL4), and one ``make signoff``
 from a clean checkout (run CB2) built the same databases. Release 1.2 is not yet signed off. Its
-first base build with spare cells (B12) failed its signoff run on one unbuffered scan input and
-the project's clock-tree check on a ``clk_core`` skew of 115.2 ps at SS (record
-``runs/spare_cells.rst``), and ``ssa_960_m1`` has not yet been built on it. The figures, pins and
-chains described here are those of release 1.1 unless a paragraph names another release.
+latest base, build B13, passed its signoff run SO16 but missed the project's clock-tree check by
+1.3 ps (``clk_core`` skew 109.3 ps at SS), and the tree stage has been changed since (record
+``runs/spare_cells.rst``). Revision ``ssa_960_m1`` has been built only on the 960 MHz database
+of the earlier build B12 (record ``runs/metal_change.rst``). The figures, pins and chains
+described here are those of release 1.1 unless a paragraph names another release.
 
 Changes for integration in release 1.2
 --------------------------------------
@@ -56,9 +57,10 @@ Changes for integration in release 1.2
   ``HOLD_OUTPUT``), which holds the shot output at a segment boundary while the column
   calibrates; the host's procedure is in the section "Output hold for calibration" below.
   ``ssa`` and ``ssa_960`` read 0 at that address.
-* Timing, power and cells. They are given once release 1.2 is signed off. B12 had 59,985
-  placed cells besides the spare cells, 1,222 of them hold buffers, setup +17.1 ps at SS and
-  83.8 mW on the workload.
+* Timing, power and cells. They are given once release 1.2 is signed off. B13 had 59,830
+  placed cells besides the spare cells, 1,048 of them hold buffers, setup +30.7 ps at SS, hold
+  +4.9 ps at FF and 83.8 mW on the workload (run SO16). The tree stage adds a ``BUFx6f`` beside
+  each spare group that lies more than 20 um from an ungated flop (29 of 53 groups in B13).
 
 Changes for integration in release 1.1
 --------------------------------------

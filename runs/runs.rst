@@ -574,3 +574,47 @@ Run table
      - 
      - 31 instances changed (0.05%)
      - ``spare_cells.rst``
+   * - MC1 / ST1
+     - 5673918 (script of the working tree)
+     - metal change on B12's 960 MHz database, wires held; signoff run ST1: SIGNOFF FAIL (routing
+       and DRC corner spacing, electrical scan_in[7], record)
+     - +7.8 ps
+     - 0
+     - +7.1 ps at FF
+     -
+     - 3 (M3.S.6)
+     - 0 cells changed, 21 nets routed
+     - ``metal_change.rst``
+   * - MC2 / ST2
+     - e5e8e1f
+     - metal change on B12's 960 MHz database, ECO routing; signoff run ST2: SIGNOFF FAIL
+       (electrical scan_in[7] of the base, record)
+     - +6.9 ps
+     - 0
+     - +7.1 ps at FF
+     -
+     - 0
+     - 0 cells changed, 28 nets routed
+     - ``metal_change.rst``
+   * - B13
+     - 5673918 (placement), e5e8e1f (later stages)
+     - 928 MHz base with spare flops off the root during the tree; ``clk_core`` skew 109.3 ps at
+       SS (own check limit 108 ps)
+     - +35.5 ps after the tree
+     - 0
+     -
+     - 0
+     - 0
+     - 59,830 placed cells besides 852 spare cells, 1,048 hold buffers
+     - ``spare_cells.rst``
+   * - SO16
+     - e5e8e1f (flow of B13)
+     - signoff run on B13's 928 MHz base (``make signoff`` with ``--record``): SIGNOFF PASS, 28
+       passed; own check ``clock-tree`` failed (109.3 ps at SS)
+     - +30.7 ps
+     - 0
+     - +4.9 ps at FF
+     -
+     - 0
+     - 83.77 mW, IR drop 0.37%
+     - ``spare_cells.rst``

@@ -197,3 +197,18 @@ No build has run with it yet.
 B13's routed base, counted by ``scripts/cell_origins.tcl``: 59,830 placed cells other than spare
 cells (target 60,000), 1,048 hold buffers (target 1,500), 852 spare cells (1.40%), 16 scan input
 buffers and 29 spare clock buffers among the others.
+
+Signoff run SO16, part of ``make signoff SIGNOFF_FLAGS=--record`` on B13, ended SIGNOFF PASS
+with 28 checks passed (``electrical`` 13 of 13 with the scan input buffers): setup +30.7 ps at
+SS (+186.4 at TT, +263.7 at FF), hold +4.9 ps at FF (+24.0 at SS, +14.7 at TT), 83.77 mW on the
+workload (71.18 mW in the SRAMs), IR drop 0.37%. The project's ``clock-tree`` check failed at SS
+only:
+
+.. code-block:: text
+
+   FAIL clock tree clk_core slow: 11768 sinks, skew 109.3 ps (at most 108), insertion mean 363.5 ps, latest 409.4 ps (at most 540)
+   PASS clock tree clk_core typical: 11768 sinks, skew 85.1 ps (at most 108), insertion mean 276.0 ps, latest 311.8 ps (at most 540)
+   PASS clock tree clk_core fast: 11768 sinks, skew 75.4 ps (at most 108), insertion mean 227.6 ps, latest 261.5 ps (at most 540)
+
+Since B13 is not the flow of the release, the figures that SO16 wrote into ``runs/signoff.csv``
+were not kept.
