@@ -279,3 +279,48 @@ Not done
   that a signoff run really takes at ``-j 7``, were not measured.
 * Placement, the tree stage and the Tcl procedures of the ECO stage print no timing lines, so
   their parts (about 14 min of the ECO stage outside routing) are not split.
+
+First use on build B13
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once on build B13, from the route stage on (the
+placement and tree stage had run apart), with the metal change trial MC2 and its signoff run ST2
+beside it for the first 2 h 10 min. Times from the logs, in minutes from the start at 16:17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Start
+     - End
+   * - Route (MC2's detailed router ran beside it at 4 threads)
+     - 0
+     - 78
+   * - ECO, threshold swaps, final stage
+     - 78
+     - 136
+   * - Views of ``ssa``
+     - 136
+     - 144
+   * - 960 MHz rounds, final stage and views (beside ``ssa``'s signoff run and own checks)
+     - 136
+     - 218
+   * - Signoff run ``ssa`` (SO16)
+     - 144
+     - 196
+   * - Own checks of ``ssa``, then of ``ssa_960``
+     - 196
+     - 231
+   * - m1 metal change (beside the 960 MHz own checks and signoff run)
+     - 219
+     -
+   * - Signoff run ``ssa_960`` (SV16)
+     - 231
+     -
+
+Two faults showed up. The m1 metal stage started at once on the 960 MHz database left from an
+earlier build, because nothing ordered it after the 960 MHz revision; the run was stopped, and
+the stage now waits for ``revision-960``. The m1 build did not name the resynthesized patched RTL
+that its signoff run reads; ``revision-m1`` now builds it. The 960 MHz rounds started as soon as
+the 928 MHz final database was written, beside the views, as planned. The whole target has not
+yet run from an empty build folder on an idle machine, so the 5 h target is not measured.

@@ -123,3 +123,22 @@ commit 2f84e62), ended SIGNOFF FAIL with 28 checks passed. Routing and DRC now p
 
 ``scan_in[7]`` has no port buffer in B12's base (fixed in placement since, run SO15), and the
 revision had no record yet.
+
+MC3: on the 960 MHz database of build B13
+-----------------------------------------
+
+``make signoff`` on B13 ran the metal stage on that build's 960 MHz database (commit e5e8e1f's
+script, 4 threads, beside the 960 MHz own checks and signoff run). It took the same spare cells
+as MC1 and MC2 (groups g11 and g18). 21 nets changed their pins, 48 more were routed again, and
+the detailed router took 42.9 min. New nets come to 44.7 um.
+
+.. code-block:: text
+
+   nets cut
+   cut                            net        setup SS    hold FF  estimate SS
+   out_start to the accept gates  _01030_       352.5       53.0        255.0
+   out_start D                    _12795_       631.4       44.2        547.1
+   held_low[0] D                  _11819_       166.6       39.6        107.2
+
+The revision's timing on the extracted layout, final stage, views, signoff run and own checks
+had not finished when this record was written.

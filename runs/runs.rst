@@ -618,3 +618,14 @@ Run table
      - 0
      - 83.77 mW, IR drop 0.37%
      - ``spare_cells.rst``
+   * - V16 / SV16
+     - e5e8e1f (flow of B13)
+     - 960 MHz rounds on B13 and their signoff run (``make signoff`` with ``--record``): SIGNOFF
+       PASS, 29 passed; own check ``clock-tree`` failed (same tree as B13)
+     - +12.4 ps
+     - 0
+     - +7.6 ps at FF
+     -
+     - 0
+     - 14 of 60,682 cells changed (0.02%), 85.28 mW
+     - ``spare_cells.rst``

@@ -212,3 +212,10 @@ only:
 
 Since B13 is not the flow of the release, the figures that SO16 wrote into ``runs/signoff.csv``
 were not kept.
+
+The 960 MHz rounds on B13 (run V16) closed setup at 1,041.7 ps from -5.2 ps on 16 endpoints:
+14 of 60,682 cells changed (0.02%, limit 4%), 12 of them threshold swaps, none a spare cell, and
+macros and supply shapes unchanged. Its signoff run SV16 ended SIGNOFF PASS with 29 checks
+passed: setup +12.4 ps at SS, hold +7.6 ps at FF, 85.28 mW on the workload, IR drop 0.37%. Its
+own checks passed except ``clock-tree``, on the tree it shares with B13 (109.3 ps at SS). Its
+rows in ``runs/signoff.csv`` were not kept either.
