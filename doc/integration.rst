@@ -37,11 +37,12 @@ State of the revisions
 Release 1.1 (commit a0c344e) is the signed-off release: runs SO14 and SV14 end SIGNOFF PASS,
 ``signoff run --release`` passed on both revisions (runs RL3 and RL4), and one ``make signoff``
 from a clean checkout (run CB2) built the same databases. Release 1.2 is not yet signed off. Its
-latest base, build B13, passed its signoff run SO16 but missed the project's clock-tree check by
-1.3 ps (``clk_core`` skew 109.3 ps at SS), and the tree stage has been changed since (record
-``runs/spare_cells.rst``). Revision ``ssa_960_m1`` has been built only on the 960 MHz database
-of the earlier build B12 (record ``runs/metal_change.rst``). The figures, pins and chains
-described here are those of release 1.1 unless a paragraph names another release.
+build B14 (commit 06399d9) passed the signoff runs of ``ssa`` (SO17) and ``ssa_960`` (SV17) and
+their own checks, and ran the metal change of ``ssa_960_m1`` on B14's 960 MHz database (MC4,
+signoff run SM1); the clean-checkout ``make signoff`` and the release runs of release 1.2 have
+not run (records ``runs/release_1.2.rst``, ``runs/spare_cells.rst`` and
+``runs/metal_change.rst``). The figures, pins and chains described here are those of release
+1.1 unless a paragraph names another release.
 
 Changes for integration in release 1.2
 --------------------------------------
@@ -57,10 +58,12 @@ Changes for integration in release 1.2
   ``HOLD_OUTPUT``), which holds the shot output at a segment boundary while the column
   calibrates; the host's procedure is in the section "Output hold for calibration" below.
   ``ssa`` and ``ssa_960`` read 0 at that address.
-* Timing, power and cells. They are given once release 1.2 is signed off. B13 had 59,830
-  placed cells besides the spare cells, 1,048 of them hold buffers, setup +30.7 ps at SS, hold
-  +4.9 ps at FF and 83.8 mW on the workload (run SO16). The tree stage adds a ``BUFx6f`` beside
-  each spare group that lies more than 20 um from an ungated flop (29 of 53 groups in B13).
+* Timing, power and cells of B14 (release candidate, not signed off): 59,833 placed cells
+  besides the 852 spare cells, 1,046 of them hold buffers; setup +31.0 ps at SS at 928 MHz
+  (SO17) and +10.9 ps at 960 MHz (SV17), hold +6.7 ps at FF in both; 83.8 mW at 928 MHz and
+  85.3 mW at 960 MHz on the workload; ``clk_core`` skew 92.6 ps and latest insertion 407.5 ps at
+  SS. The tree stage adds a ``BUFx6f`` beside each spare group that lies more than 20 um from an
+  ungated flop (29 of 53 groups) and one in front of the fetch gate of merge leaf 0.
 
 Changes for integration in release 1.1
 --------------------------------------

@@ -324,3 +324,72 @@ the stage now waits for ``revision-960``. The m1 build did not name the resynthe
 that its signoff run reads; ``revision-m1`` now builds it. The 960 MHz rounds started as soon as
 the 928 MHz final database was written, beside the views, as planned. The whole target has not
 yet run from an empty build folder on an idle machine, so the 5 h target is not measured.
+
+Build B14 (the flow of the release)
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once more at commit 06399d9, in the working build
+folder, from the tree stage on (placement unchanged since B13), with no other run on the machine
+besides three report sessions of a few minutes (clock tree, cell origins, overview picture).
+Times from the databases, stamps and state files, in minutes from the start at 21:27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Start
+     - End
+   * - Tree stage
+     - 0
+     - 11.2
+   * - Route with its extraction (detailed routing 54.9 min)
+     - 11.2
+     - 83.8
+   * - ECO stage with its extraction
+     - 83.8
+     - 126.9
+   * - Threshold swaps (none chosen), final stage
+     - 126.9
+     - 133.1
+   * - Views of ``ssa``
+     - 133.1
+     - 138.3
+   * - 960 MHz rounds and final stage (V17)
+     - 133.2
+     - 184.0
+   * - Views of ``ssa_960``
+     - 184.0
+     - 191.9
+   * - Signoff run ``ssa`` (SO17)
+     - 138.3
+     - 188.8
+   * - Own checks of ``ssa``
+     - 188.8
+     - 206.2
+   * - Own checks of ``ssa_960``
+     - 206.2
+     - 217.9
+   * - m1 metal change (MC4; detailed routing 38.1 min), extraction, timing, final stage and views
+     - 191.9
+     - 265.0
+   * - Signoff run ``ssa_960`` (SV17)
+     - 217.9
+     - 267.1
+   * - Signoff run ``ssa_960_m1`` (SM1)
+     - 265.0
+     - 320.5
+   * - Own checks of ``ssa_960_m1``
+     - 320.5
+     - 331.8
+
+The whole ``make signoff`` took 5 h 32 min from the tree stage. Its critical path is the tree,
+route, ECO and final stages of ``ssa`` (133.1 min), the 960 MHz rounds with their final stage
+and views (58.8 min), the m1 metal change with its timing, final stage and views (73.1 min),
+SM1 (55.5 min) and the m1 own checks. From an empty build folder, synthesis, floorplan, power
+grid and placement add about 16 min at CB2's stage times (2.9, 0.3, 1.7 and 11.5 min), so such a
+run would take about 5 h 48 min, over the 5 h target; it has not been measured.
+
+Two ways to shorten the path were seen and not tried, since they change the flow of the release
+after its records were written. The m1 own checks are ordered after SM1; whether they can run
+beside it was not examined. The m1 detailed router runs at 4 threads beside SV17's 7 cores, so 8
+threads would still fit the 15 cores; a changed thread count gives new databases.

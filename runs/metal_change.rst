@@ -1,4 +1,4 @@
-Metal-only change ssa_960_m1 (runs MC1 to MC3)
+Metal-only change ssa_960_m1 (runs MC1 to MC4)
 ==============================================
 
 Revision ``ssa_960_m1`` adds register ``CONTROL`` (bit 0 ``HOLD_OUTPUT``) to the 960 MHz revision
@@ -142,3 +142,51 @@ the detailed router took 42.9 min. New nets come to 44.7 um.
 
 The revision's timing on the extracted layout, final stage, views, signoff run and own checks
 had not finished when this record was written.
+
+MC4 and signoff run SM1: on the 960 MHz database of build B14
+-------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on B14 (commit 06399d9) ran the metal stage on V17's
+960 MHz database once the 960 MHz revision and its views were complete, at 4 threads beside the
+960 MHz own checks and signoff run. It took the same spare cells as MC1 to MC3, from
+``build/m1/reports/metal_change.txt``:
+
+.. code-block:: text
+
+   role               instance               cell                 group  distance to loads (um)
+   write_gate         spare_g11_or2          OR2x2_ASAP7_75t_R    g11    2.5 2.2
+   write_inverter     spare_g11_inv1         INVx1_ASAP7_75t_R    g11    0.7
+   hold_mux           spare_g11_ao22         AO22x1_ASAP7_75t_R   g11    1.6
+   hold_reset         spare_g11_nor2         NOR2x1_ASAP7_75t_R   g11    0.7
+   hold_flop          spare_g11_flop0        SDFHx1_ASAP7_75t_L   g11    25.4 1.2 2.2 1.7
+   low_word_inverter  spare_g11_inv2         INVx2_ASAP7_75t_R    g11    2.7
+   read_gate          spare_g11_oai21        OAI21x1_ASAP7_75t_R  g11    15.6
+   keep_gate          spare_g18_nor2         NOR2x1_ASAP7_75t_R   g18    0.5 1.0
+   start_gate         spare_g18_aoi21        AOI21x1_ASAP7_75t_R  g18    2.5
+   start_inverter     spare_g18_inv1         INVx1_ASAP7_75t_R    g18    9.2
+   offer_gate         spare_g18_or2          OR2x2_ASAP7_75t_R    g18    5.7 5.9
+
+   nets cut
+   cut                            net        setup SS    hold FF  estimate SS
+   out_start to the accept gates  _01030_       351.9       53.4        253.1
+   out_start D                    _12795_       634.6       44.0        550.1
+   held_low[0] D                  _11819_       207.4       40.5        148.3
+
+On the estimate every cut and tapped net keeps at least 148.3 ps at SS (margin 30 ps) and every
+new path at least 13.6 ps of hold at FF (margin 5 ps). 21 nets changed their pins and 45 more
+that meet a pin on a gcell line were routed again; the detailed router reached 0 violations in
+38.1 min (peak 17.8 GB). The ten new nets come to 43.9 um of routed wire. No cell was added,
+removed, moved or resized (``cells added 0, removed 0, moved 0, resized 0``).
+
+Signoff run SM1 on MC4's final database, with ``--record``, ended **SIGNOFF PASS** with 29 checks
+passed. ``equiv`` compared the layout's netlist with the resynthesized patched RTL (6 of 6),
+``bench`` ran the patched testbench with its cases (16 of 16), and ``gatesim`` ran it on the
+layout's netlist (24 of 24), with the checks that the testbench patch gained against the seed-2
+survivors. ``frozen`` against V17's database: 0 cells added, removed, resized or moved, 36 nets
+routed again, and base layers, ports, pins, pin order, outline, clock tree and V7 to M9
+unchanged. Setup +10.8 ps at SS (+167.8 at TT, +244.6 at FF), hold +6.7 ps at FF (+20.6 at SS),
+85.28 mW on the workload, static IR drop 0.37%, coverage 99.6% of lines and 99.3% of branches,
+mutants 30 of 30 and 20 of 20.
+The own checks of the m1 revision passed in the same ``make signoff`` (four-state simulation on
+the patched RTL, ``check-final``, the layout check against V17, SLVT share, ``clock-tree`` with
+92.6 ps at SS, ``scan-shift-final`` and ``check-views``).

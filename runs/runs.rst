@@ -629,3 +629,47 @@ Run table
      - 0
      - 14 of 60,682 cells changed (0.02%), 85.28 mW
      - ``spare_cells.rst``
+   * - B14
+     - 06399d9 (placement of B13)
+     - ``make signoff`` with ``--record`` from the tree stage: tree with the early gate buffered,
+       route, ECO, final stage, views; ``clk_core`` skew 92.6 ps at SS
+     - +36.9 ps after the ECO stage
+     - 0
+     - 0
+     - 0
+     - 0
+     - 59,833 placed cells besides 852 spare cells, 1,046 hold buffers
+     - ``spare_cells.rst``
+   * - SO17
+     - 06399d9
+     - signoff run on B14's 928 MHz base, with ``--record``: SIGNOFF PASS, 28 passed; own checks
+       pass
+     - +31.0 ps
+     - 0
+     - +6.7 ps at FF
+     -
+     - 0
+     - 83.77 mW, IR drop 0.37%
+     - ``spare_cells.rst``, ``release_1.2.rst``
+   * - V17 / SV17
+     - 06399d9
+     - 960 MHz rounds on B14 and their signoff run, with ``--record``: SIGNOFF PASS, 29 passed;
+       own checks pass
+     - +10.9 ps
+     - 0
+     - +6.7 ps at FF
+     -
+     - 0
+     - 10 of 60,685 cells changed (0.02%), 85.28 mW
+     - ``spare_cells.rst``, ``release_1.2.rst``
+   * - MC4 / SM1
+     - 06399d9
+     - metal change on V17's 960 MHz database and its signoff run, with ``--record``: SIGNOFF
+       PASS, 29 passed; own checks pass
+     - +10.8 ps
+     - 0
+     - +6.7 ps at FF
+     -
+     - 0
+     - 0 cells changed, 11 spare cells used, 36 nets routed again
+     - ``metal_change.rst``, ``release_1.2.rst``

@@ -1,5 +1,5 @@
-Spare cells in the base layout (runs SP1 and B12)
-=================================================
+Spare cells in the base layout (runs SP1, B12 to B14)
+=====================================================
 
 Release 1.2 places 53 spare groups of 16 cells on the 25 um grid of the specification's "Spare
 cells" section, 35 in the logic band and three in each of the six pin channels, with two
@@ -219,3 +219,40 @@ macros and supply shapes unchanged. Its signoff run SV16 ended SIGNOFF PASS with
 passed: setup +12.4 ps at SS, hold +7.6 ps at FF, 85.28 mW on the workload, IR drop 0.37%. Its
 own checks passed except ``clock-tree``, on the tree it shares with B13 (109.3 ps at SS). Its
 rows in ``runs/signoff.csv`` were not kept either.
+
+Build B14: the flow of the release
+----------------------------------
+
+Build B14 is ``make signoff SIGNOFF_FLAGS=--record`` at commit 06399d9 in the working build
+folder. Synthesis, floorplan and placement are those of B13, since their inputs did not change,
+so it started at the tree stage. Its tree stage buffered the same one gate as the trial on B13
+(``u_merge_tree.leaves[0].merge.fetch_gate.gate``, first flop at 294.6 ps against a flop mean of
+354.3 ps), hung 24 spare groups on register leaves and 29 on spare clock buffers, and ended with
+setup +35.5 ps. On the route stage's extraction (``scripts/clock_tree_report.tcl``, slow corner)
+``clk_core`` skew is 94.0 ps (325.6 to 419.6 ps) against B13's 108.8 ps; the earliest flop is
+still ``fetch_word[5]`` of merge leaf 0, 47.9 ps ahead of the mean of 373.5 ps. The worst
+clock-pin slew is 87.0 ps.
+
+B14's routed base, counted by ``scripts/cell_origins.tcl``: 59,833 placed cells other than spare
+cells (target 60,000), 1,046 hold buffers (target 1,500), 852 spare cells (1.40% of 60,685
+placed cells), 16 scan input buffers, and the 29 spare clock buffers and the one gate buffer
+among 486 tree buffers. The ECO stage inserted 23 hold buffers and the threshold swap stage found
+nothing to swap (setup +36.9 ps after the ECO stage).
+
+Signoff run SO17, part of B14's ``make signoff`` with ``--record``, ended **SIGNOFF PASS** with
+28 checks passed: setup +31.0 ps at SS (+187.2 at TT, +262.8 at FF), hold +6.7 ps at FF (+20.6
+at SS, +14.1 at TT), 83.77 mW on the workload, static IR drop 0.32% on VDD and 0.37% on VSS, no
+slew or capacitance over its limit (worst clock-gate enable slew 275.1 ps against 320 ps). The
+own checks of the 928 MHz revision all passed, ``clock-tree`` with ``clk_core`` skew 92.6, 73.2
+and 70.0 ps at SS, TT and FF (limit 108 ps) and latest insertion 407.5 ps at SS (limit 540 ps).
+
+The 960 MHz rounds on B14 (run V17) closed setup at 1,041.7 ps from -4.9 ps on 5 endpoints:
+round 1 swapped 8 cells to SLVT and resized 2 (``scripts/count_changes.py``: 10 of 60,685 cells
+changed, 0.02%, limit 4%), none of them a spare cell; rounds 2 and 3 found nothing to change.
+Macros and supply shapes are unchanged (``scripts/check_eco_layout.py``), and the own checks of
+the 960 MHz revision passed, ``clock-tree`` with the 928 MHz tree's figures to 0.1 ps.
+
+Signoff run SV17 on V17's database, with ``--record``, ended **SIGNOFF PASS** with 29 checks
+passed, ``frozen`` among them (ports, pins, pin order, outline, logic, clock tree and V7 to M9
+unchanged): setup +10.9 ps at SS (+167.3 at TT, +244.6 at FF), hold +6.7 ps at FF, 85.28 mW on
+the workload, static IR drop 0.33% on VDD and 0.37% on VSS.

@@ -14,58 +14,48 @@ change that uses spare cells alone.
 
 <img src="runs/overview.svg" width="260" alt="overview of the ssa layout">
 
-The picture is drawn by `make overview-image` from the final 928 MHz database of build B13, the
-latest base of release 1.2 (not signed off): the north and south macro rows, the logic band between them as a map of cell density, the
+The picture is drawn by `make overview-image` from the final 928 MHz database of build B14, the
+release candidate of release 1.2 (not signed off): the north and south macro rows, the logic band between them as a map of cell density, the
 spare groups (magenta), the six M7 bands reserved for the top level, and the pins by interface
 on the west, east and south edges.
 
 ## Status
 
-**Release 1.2 is in progress and not signed off. Release 1.1 (commit a0c344e) is the signed-off
-release.** Release 1.2 adds 852 spare cells in 53 groups to the base layout and the revision
-`ssa_960_m1`. Its state:
+**Release 1.2 is not signed off. Release 1.1 (commit a0c344e) is the signed-off release.**
+Release 1.2 adds 852 spare cells in 53 groups to the base layout and the revision `ssa_960_m1`.
+Build B14 (commit 06399d9) ran `make signoff SIGNOFF_FLAGS=--record` from the tree stage on,
+and the commit that adds its figures to `runs/signoff.csv` is the release candidate
+([record](runs/release_1.2.rst)):
 
-- `ssa`: build B13 (flow of commit e5e8e1f) met the cell targets (59,830 placed cells besides the
-  spare cells, 1,048 hold buffers, spare cells 1.40%), and its signoff run SO16 ended **SIGNOFF
-  PASS** (28 passed, setup +30.7 ps at SS, hold +4.9 ps at FF). The project's clock-tree check
-  failed on a `clk_core` skew of 109.3 ps at SS (limit 108 ps), set by one clock gate that the
-  tree builder hung above its leaves ([record](runs/spare_cells.rst)). The tree stage now buffers
-  such a gate (commit 0a07a44), which has run only as far as the tree stage.
-- `ssa_960`: the rounds on B13 (V16) changed 14 of 60,682 cells (0.02%), and its signoff run
-  SV16 ended **SIGNOFF PASS** (29 passed, setup +12.4 ps at SS, hold +7.6 ps at FF). Its own
-  checks failed on the same clock tree.
-- `ssa_960_m1`: the metal change ran on the 960 MHz database of the earlier build B12 (run MC2).
-  Its signoff run ST2 passed routing, DRC, equivalence with the patched RTL, gate-level
-  simulation and the frozen check (no cell added, removed, moved or resized, 28 nets routed
-  again), and failed only on that base's unbuffered scan input, since fixed, and on the missing
-  record ([record](runs/metal_change.rst)).
-- The testbench, model and case patches of the output hold pass every run of the revision,
-  with coverage and mutants at the specification's thresholds.
+- `ssa`: signoff run SO17 **SIGNOFF PASS** (28 passed), own checks pass.
+- `ssa_960`: rounds V17 changed 10 of 60,685 cells (0.02%); signoff run SV17 **SIGNOFF PASS**
+  (29 passed), own checks pass.
+- `ssa_960_m1`: metal change MC4 on V17's database (spare cells only, no cell added, removed,
+  moved or resized); signoff run SM1 **SIGNOFF PASS** (29 passed, `frozen` with 0 cells added, removed, resized or
+  moved and 36 nets routed again), own checks pass.
 
-The release needs a rebuild with the tree fix, its signoff runs with `--record`, and a
-clean-checkout `make signoff`.
+Still to run: one `make signoff` from a clean checkout of the release candidate, which must pass
+all three revisions with `record` compared, and `signoff run --release` on the three revisions.
 
 ## Targets
 
-The figures of release 1.2 so far: the 928 MHz base of build B13 (signoff run SO16) and the
-metal change MC2 on B12's 960 MHz database (signoff run ST2). The 960 MHz revision of B13 (run SV16) passed
-its signoff run with setup +12.4 ps at SS and hold +7.6 ps at FF. Release 1.1's figures are in its
-[record](runs/release_1.1.rst).
+Figures of B14: the 928 MHz base (signoff run SO17), the 960 MHz revision (SV17) and the metal
+change (SM1). Release 1.1's figures are in its [record](runs/release_1.1.rst).
 
-| Target | Specification | `ssa` (B13) | Run | `ssa_960_m1` (MC2 on B12) | Run |
+| Target | Specification | `ssa` | `ssa_960` | `ssa_960_m1` | Run |
 |---|---|---|---|---|---|
-| Clock period of `clk_core` | 1,077.6 ps, 1,041.7 ps after the late change | 1,077.6 ps | | 1,041.7 ps | |
-| Sustained output | at most 5.0 cycles per shot | 3.426 | SO16 bench `workload` | 3.426 with `HOLD_OUTPUT` at 0 | ST2 |
-| Longest output pause between segments | at most 3,000 cycles | 2,536 | SO16 bench `slow` | 2,536 | ST2 |
-| Line and branch coverage | 90% | 99.6%, 99.3% | SO16 | 99.6%, 99.3% | ST2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | SO16 | 30 of 30, 20 of 20 | ST2 |
-| Cell count | about 50,000 | 49,851 logic cells synthesized, 59,830 placed cells besides 852 spare cells, 1,048 of them hold buffers | `scripts/cell_origins.tcl` on B13 | 49,523 logic cells synthesized from the patched RTL; no cell changed | ST2 |
-| Setup slack at SS, extracted | not negative | +30.7 ps | SO16 | +6.9 ps | ST2 |
-| Hold slack at SS and FF, extracted | not negative | +4.9 ps at FF | SO16 | +7.1 ps at FF | ST2 |
-| Routing and DRC | no violation | pass | SO16 | pass | ST2 |
-| Clock skew and insertion at SS | at most 108 ps and 540 ps | **109.3 ps**, latest 409.4 ps | `clock-tree` report on B13 | | |
-| Static IR drop | at most 2% | 0.37% | SO16 | | |
-| Power on the workload | (reported) | 83.8 mW, 71.2 mW of it in the SRAMs | SO16 | 85.3 mW at 960 MHz | ST2 |
+| Clock period of `clk_core` | 1,077.6 ps, 1,041.7 ps after the late change | 1,077.6 ps | 1,041.7 ps | 1,041.7 ps | |
+| Sustained output | at most 5.0 cycles per shot | 3.426 | 3.426 | 3.426 with `HOLD_OUTPUT` at 0 | bench `workload` |
+| Longest output pause between segments | at most 3,000 cycles | 2,536 | 2,536 | 2,536 | bench `slow` |
+| Line and branch coverage | 90% | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.3% | `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | `mutants` |
+| Cell count | about 50,000 | 49,851 logic cells synthesized; 59,833 placed cells besides 852 spare cells, 1,046 of them hold buffers | 10 cells changed (0.02%, limit 4%) | no cell changed; 11 spare cells used | `scripts/cell_origins.tcl`, `count_changes.py`, `frozen` |
+| Setup slack at SS, extracted | not negative | +31.0 ps | +10.9 ps | +10.8 ps | SO17, SV17, SM1 |
+| Hold slack at SS and FF, extracted | not negative | +6.7 ps at FF | +6.7 ps at FF | +6.7 ps at FF | SO17, SV17, SM1 |
+| Routing and DRC | no violation | pass | pass | pass | SO17, SV17, SM1 |
+| Clock skew and insertion at SS | at most 108 ps and 540 ps | 92.6 ps, latest 407.5 ps | 92.6 ps, 407.5 ps | 92.6 ps, 407.5 ps | own check `clock-tree` |
+| Static IR drop | at most 2% | 0.37% | 0.37% | 0.37% | SO17, SV17, SM1 |
+| Power on the workload | (reported) | 83.8 mW, 71.2 mW of it in the SRAMs | 85.3 mW | 85.3 mW | SO17, SV17, SM1 |
 
 Figures that involve the SRAMs rest on their typical-only timing view and are estimates. Run
 records and the run table are in [runs/](runs/runs.rst), the integration notes in
@@ -75,12 +65,12 @@ records and the run table are in [runs/](runs/runs.rst), the integration notes i
 
 | | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Commit | fbc2e63 | a0c344e | not yet released |
+| Commit | fbc2e63 | a0c344e | not yet released; release candidate: the commit that records B14's runs |
 | What changed | | pins placed by a plan in bus order; scan chains stitched again on the clock tree; a rebuild repeats; ECO hold buffers at their loads; threshold swaps on the extracted ECO layout | spare cells in the base; revision `ssa_960_m1` with the output hold in metal; three revisions signed off by one `make signoff` |
-| Sign-off | SO5, SV3, release runs RL1 and RL2: SIGNOFF PASS | SO14, SV14, release runs RL3 and RL4, clean-checkout `make signoff` CB2: SIGNOFF PASS | |
-| Setup at SS, 928 / 960 MHz | +25.4 / +12.6 ps | +20.2 / +13.9 ps | |
-| Placed cells, hold buffers | 64,645, 6,097 | 59,713, 1,091 | |
-| Record | [release 1.0](runs/release_1.0.rst) | [release 1.1](runs/release_1.1.rst) | [spare cells](runs/spare_cells.rst), [metal change](runs/metal_change.rst) |
+| Sign-off | SO5, SV3, release runs RL1 and RL2: SIGNOFF PASS | SO14, SV14, release runs RL3 and RL4, clean-checkout `make signoff` CB2: SIGNOFF PASS | SO17, SV17, SM1 with `--record` (all SIGNOFF PASS); clean checkout and release runs not yet run |
+| Setup at SS, 928 / 960 MHz | +25.4 / +12.6 ps | +20.2 / +13.9 ps | +31.0 / +10.9 ps (m1: +10.8 ps) |
+| Placed cells, hold buffers | 64,645, 6,097 | 59,713, 1,091 | 59,833 and 852 spare cells, 1,046 |
+| Record | [release 1.0](runs/release_1.0.rst) | [release 1.1](runs/release_1.1.rst) | [release 1.2](runs/release_1.2.rst), [spare cells](runs/spare_cells.rst), [metal change](runs/metal_change.rst) |
 | How to build | `git checkout fbc2e63 && make signoff SIGNOFF_FLAGS=--record` | `git checkout a0c344e && make signoff` | `make signoff` at the release commit |
 
 A rebuild of release 1.0 gives another layout than its signed-off one, so its 960 MHz `record`
@@ -135,23 +125,22 @@ revisions. Each check has a test that shows it failing on a bad input.
 
 ## Open items
 
-- Release 1.2 is not signed off. It needs a build with the tree stage's gate buffering (commit
-  0a07a44), its three signoff runs with `--record`, one `make signoff` from a clean checkout of
-  the release commit, and `signoff run --release` on all three revisions.
-- `clk_core` skew of B13: 109.3 ps at SS against 108 ps, from the fetch gate of merge leaf 0 on a
-  level-5 tree net. The fix buffers such gates; on B13's placement it buffered that gate alone,
-  and it has not run beyond the tree stage.
-- `ssa_960_m1` has been signed off on no base with a buffered scan input yet: ST2 on B12's base
-  failed `electrical` on `scan_in[7]`, which B13's placement buffers (SO16 passes `electrical`).
-- The one-session target for `make signoff` (5 h for three revisions) has not been measured:
-  B13's `make signoff` started from placement and ran beside other work.
+- Release 1.2 is not signed off. Its release candidate (the commit that records B14's runs)
+  needs one `make signoff` from a clean checkout, passing all three revisions with `record`
+  compared, and `signoff run --release` on the three revisions.
+- The one-session target for `make signoff` (5 h for three revisions from an empty build folder)
+  is not measured. B14 took 5 h 32 min from the tree stage on an otherwise idle machine; with
+  CB2's times for synthesis and placement that comes to about 5 h 48 min
+  ([build time](runs/build_time.rst)).
+- `clk_core` skew at SS is 92.6 ps in release 1.2 against 78.6 ps in release 1.1 (limit 108 ps);
+  the earliest flops are still those of the fetch gate of merge leaf 0, buffered or not.
 - A mutant draw with seed 2 on the patched design left four survivors in logic of the base
   (a merge-tree arbiter, a weight write, the core-seen reset synchronizer, the order engine).
   Checks in the revision's testbench patch now catch all four (30 of 30, 20 of 20), and the
   default draw still passes. The locked testbench of the base revisions does not have these
   checks. The workload check in the patch expects exactly the base's 42,100 cycles, a figure of
-  the base RTL rather than a limit of the specification. Gate-level simulation has not yet run
-  with the new checks.
+  the base RTL rather than a limit of the specification. Gate-level simulation ran with the new
+  checks in signoff run SM1 (24 of 24).
 - The hold buffers' switching power of release 1.1 was not recovered (release 1.1 record), and
   the ECO stage's repairs see no wire on the nets they create; the threshold swap stage catches
   what this leaves.
