@@ -7,10 +7,15 @@ SIGNOFF_STATE := $(SIGNOFF_OUT)/state
 # thread budget
 # Two jobs run at a time. A layout job takes at most 8 threads and 17.6 GB (the detailed
 # router), a signoff run 7 cores and about 13 GB, and the own checks are held to 7 cores, so
-# two jobs never need more than 15 cores or about 31 GB. Two layout jobs never meet, since
-# each revision starts from the final database of the one before.
+# two jobs never need more than 15 cores or about 31 GB (the m1 signoff run, below, takes 14
+# cores alone). Two layout jobs never meet, since each revision starts from the final
+# database of the one before.
 SIGNOFF_MAKE_JOBS := 2
 SIGNOFF_CORES := 7
+# The m1 signoff run waits for the 960 MHz signoff run, and its own checks wait for it, so it
+# runs alone and takes 14 cores: its window DRC and mutants share its worker pool, which 7
+# cores kept busy for 55 min in B14.
+signoff_cores_ssa_960_m1 := 14
 
 # The clock-tree check starts three sessions of 4 threads at once.
 OWN_CHECK_CORES := 8-14
@@ -36,7 +41,7 @@ revision_label_ssa_960_m1 := 960 MHz m1 revision (build/m1)
 $(SIGNOFF_REVISIONS:%=signoff-run-%): signoff-run-%:
 	@mkdir -p $(SIGNOFF_STATE)
 	@status=pass; \
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=fail; \
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(or $(signoff_cores_$*),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) || status=fail; \
 	echo $$status > $(SIGNOFF_STATE)/$*.signoff
 
 # Own checks remake their prerequisites through make, and each pass rewrites the stamps of
@@ -58,6 +63,7 @@ ifeq ($(SIGNOFF_CHAINS),1)
 signoff-checks-ssa: | signoff-run-ssa
 signoff-checks-ssa_960: | signoff-checks-ssa
 signoff-run-ssa_960: | signoff-checks-ssa_960
+signoff-run-ssa_960_m1: | signoff-run-ssa_960
 signoff-checks-ssa_960_m1: | signoff-run-ssa_960_m1 signoff-checks-ssa_960
 endif
 
