@@ -393,3 +393,71 @@ Two ways to shorten the path were seen and not tried, since they change the flow
 after its records were written. The m1 own checks are ordered after SM1; whether they can run
 beside it was not examined. The m1 detailed router runs at 4 threads beside SV17's 7 cores, so 8
 threads would still fit the 15 cores; a changed thread count gives new databases.
+
+Clean build CB3 (the release commit)
+------------------------------------
+
+Commit a97790f changes only the order of the sign-off: the m1 signoff run waits for the 960 MHz
+signoff run and then runs alone on 14 cores instead of 7, since its window DRC and mutants share
+its worker pool (``flow/signoff.mk``). Databases and figures do not depend on it. Run CB3 is
+``make signoff SIGNOFF_FLAGS=--release`` of a97790f in a fresh clone, from an empty build folder
+with an empty HOME, on the otherwise idle machine. It exited with status 0 after 5 h 32 min
+(332.2 min). Times in minutes from the start at 03:27, from the stamps (a stage's start), the
+databases and the state files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Start
+     - End
+   * - Synthesis of ``ssa`` (beside the synthesis of the patched RTL of ``ssa_960_m1``)
+     - 0
+     - 5.5
+   * - Floorplan, power grid, placement
+     - 5.5
+     - 21.5
+   * - Tree stage
+     - 22.0
+     - 31.7
+   * - Route with its extraction
+     - 32.7
+     - 102.2
+   * - ECO stage with its extraction, swaps, final stage
+     - 102.2
+     - 150.3
+   * - Views of ``ssa``, then release run RL5
+     - 150.3
+     - 205.8
+   * - 960 MHz rounds and final stage, views
+     - 150.9
+     - 209.0
+   * - Own checks of ``ssa``, then of ``ssa_960``
+     - 205.9
+     - 232.1
+   * - m1 metal change, extraction, timing, final stage and views
+     - 209.0
+     - 285.4
+   * - Release run RL6 (``ssa_960``)
+     - 232.1
+     - 285.2
+   * - Release run RL7 (``ssa_960_m1``, 14 cores)
+     - 285.4
+     - 320.7
+   * - Own checks of ``ssa_960_m1``
+     - 320.9
+     - 332.2
+
+The m1 signoff run took 35.3 min on 14 cores against SM1's 55.5 min on 7. The critical path is
+synthesis to the final stage of ``ssa`` (150.3 min), the 960 MHz rounds and views (58.7 min),
+the m1 metal change to its views (76.4 min), RL7 and the m1 own checks (46.8 min). Synthesis
+took 5.5 min against CB2's 2.9 min, as the patched RTL was synthesized beside it.
+
+The 5 h target is missed by 32 min. Three builds measured the whole target: B14 (5 h 32 min from
+the tree stage), CB3 (5 h 32 min from an empty folder) and, for two revisions, CB2 (5 h 18 min).
+The cause is the serial layout chain: the layout stages of the three revisions take 285 min in
+CB3, the signoff runs and own checks of ``ssa`` and ``ssa_960`` run beside it, and the m1 signoff
+run and own checks follow it. Not tried: starting the m1
+metal change before the 960 MHz views (about 8 min), the own checks of m1 that need no layout
+(four-state) ahead of it, and thread counts that change databases (detailed routing at 8
+threads for m1).

@@ -20,13 +20,32 @@ the structure of the clock tree of release 1.1, and adds:
 State
 -----
 
-Build B14 and its three signoff runs (SO17, SV17, SM1) ran with ``--record`` from commit
-06399d9, the flow of the release. The commit that adds their figures to ``runs/signoff.csv`` is
-the release candidate. All three ended SIGNOFF PASS (28, 29 and 29 checks passed), and the own
-checks of all three revisions passed in the same ``make signoff``, which took 5 h 32 min from the
-tree stage. The release is not yet signed off: the clean-checkout ``make signoff`` of
-that commit, which must pass for all three revisions with ``record`` compared, and
-``signoff run --release`` on the three revisions have not run.
+Release 1.2 is commit a97790f. Build B14 and its three signoff runs (SO17, SV17, SM1) ran with
+``--record`` from commit 06399d9, the flow of the release, and commit 89087d8 added their
+figures to ``runs/signoff.csv``; a97790f changes only the order of the sign-off.
+
+Run CB3 is ``make signoff SIGNOFF_FLAGS=--release`` of a97790f as one command, in a fresh clone
+with an empty build folder and an empty HOME, on the otherwise idle machine. It built the three
+revisions, ran their release runs, which apply the release bars and compare every figure with
+``runs/signoff.csv`` without writing it, and every own check, and exited with status 0 after
+5 h 32 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS ssa_960: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       26 of 26 items passed
+   SIGNOFF PASS ssa_960_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed
+   928 MHz revision (build/ssa): signoff and own checks pass
+   960 MHz revision (build/ssa960): signoff and own checks pass
+   960 MHz m1 revision (build/m1): signoff and own checks pass
+
+These are the release runs RL5 (``ssa``), RL6 (``ssa_960``) and RL7 (``ssa_960_m1``). Their
+figures equal SO17's, SV17's and SM1's (setup +31.0, +10.9 and +10.8 ps at SS, hold +6.7 ps at
+FF). Every database of CB3 equals B14's (run RP5 in ``reproducibility.rst``). The 5 h target for
+this command is missed: 5 h 32 min (``build_time.rst``).
 
 Build B14
 ---------

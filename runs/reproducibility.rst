@@ -135,3 +135,16 @@ build folder with an empty HOME, so every stage ran at one commit (the record of
 ``release_1.1.rst``). Each database and view of the table above, from ``synth/1_2_yosys.v`` to
 the 960 MHz ``6_final.v`` and both revisions' Liberty views, has the same SHA-256 sum in CB2 as
 in B11 and C11. The 960 MHz rounds changed the same 20 instances.
+
+Release 1.2 built twice (run RP5)
+---------------------------------
+
+CB3 (commit a97790f, empty build folder in a fresh clone) was compared with B14 (commit 06399d9,
+working build folder, placement of B13, tree stage and later rebuilt); the two commits run the
+same stage scripts. All 46 databases, netlists and views of the three revisions compared, from
+``synth/1_2_yosys.v`` of ``ssa`` to the views of ``ssa_960_m1``, have the same SHA-256 sum in
+both (``ssa``: ``4_place.odb`` 07836c571dc5, ``6_route.odb`` 66b25f366656, ``6_final.odb``
+95f48cbc5b95; ``ssa_960``: ``6_final.odb`` 665d4f7f5a81), with one exception: the netlist of
+the resynthesized patched RTL (``m1/synth/1_2_yosys.v``) differs only in the build folder's path
+in its source attributes. The GDS streams of the three revisions have the same records once the
+time stamps of their 174 library and structure headers are set aside.

@@ -673,3 +673,15 @@ Run table
      - 0
      - 0 cells changed, 11 spare cells used, 36 nets routed again
      - ``metal_change.rst``, ``release_1.2.rst``
+   * - CB3, RL5 to RL7
+     - a97790f (release 1.2), fresh clone, empty build folder and HOME
+     - ``make signoff SIGNOFF_FLAGS=--release`` as one command: three revisions built, release
+       runs SIGNOFF PASS for ssa (29, record 25 of 25), ssa_960 (30, record 26 of 26) and
+       ssa_960_m1 (30, record 25 of 25), own checks of all three pass, exit status 0
+     - +31.0, +10.9, +10.8 ps (SS)
+     - 0
+     - +6.7 ps (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - databases equal B14's (RP5); 5 h 32 min
+     - ``release_1.2.rst``, ``build_time.rst``, ``reproducibility.rst``
