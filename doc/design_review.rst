@@ -74,7 +74,8 @@ the plan of release 1.2 (spare cells and the output hold of revision ``ssa_960_m
      - A greedy start at a class boundary gives a touch that another start avoids ((4,4) then
        (1,0), (3,0), (3,1)).
      - moderate
-     - Starts are chosen by the exact rule of the specification, which the model implements.
+     - The class order and the first and last sub-field of every class pass are chosen together
+       by the exact rule of the specification, which the model implements.
      - Model tests against a brute-force search, interleaver unit test, testbench case
        ``r8_order``
    * - R9
@@ -155,7 +156,7 @@ the plan of release 1.2 (spare cells and the output hold of revision ``ssa_960_m
        begins while the last pass is still writing, so (5,0) follows (4,0) and touches it,
        although (4,0), (0,0), (5,0) has no touch.
      - moderate
-     - Output starts once the queue and directory are complete, and the starts of all class
-       passes, the first included, are chosen together. The worst pause is unchanged, because a
+     - Output starts once the queue and directory are complete, and the order of all class
+       passes, the first included, is chosen as a whole. The worst pause is unchanged, because a
        segment whose first class is empty already waited for the whole last pass.
      - Model tests, interleaver unit test, testbench case ``r8_order``

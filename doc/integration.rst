@@ -257,9 +257,16 @@ segments the shot stream can pause for up to 3,000 ``clk_core`` cycles (specific
 pause"). At 928 MHz that is 3.23 us, during which a column at 116 MHz takes 375 shots, and at
 960 MHz it is 3.13 us, or 375 shots at 120 MHz. The deflection sequencer must therefore hold at
 least 384 shots ahead of the column, prefilled before the column starts, to ride through a pause
-with no idle shot clock. Over a sustained workload the block delivers a shot every 3.5 cycles or
-better, well ahead of the column's one shot per eight cycles, so the buffer refills between
-pauses.
+with no idle shot clock. The buffer refills between pauses only while the block delivers shots
+faster than the column's one per eight cycles, and its rate depends on the segment size. With
+segments back to back a segment of ``n`` shots takes the longer of about ``3n + n/64 + 70``
+``clk_core`` cycles and ``2n + 24 + t + g``, where ``t`` is the order computation (137 cycles
+once each parity class has seven or more non-empty sub-fields) and ``g`` adds two cycles for each
+sub-field with one shot and one for each with two (specification, "Passes and buffer roles").
+With shots spread at random over the sub-fields, a shot leaves every eight cycles or better from
+39 shots per segment, every five cycles or better from 105 and every 3.05 cycles at 2,048 (run
+RT1 (scripts/segment_rate.sh)). Smaller segments can fall behind the column, which then waits
+for shots.
 
 Output hold for calibration (``ssa_960_m1``)
 --------------------------------------------

@@ -120,7 +120,9 @@ Ports
 
 Every functional output comes straight from a flop. ``fig_valid`` may not depend on ``fig_ready``,
 and ``shot_ready`` may depend on ``shot_valid``. ``fig_data`` is ignored while ``fig_valid`` is
-low, and ``shot_data`` must be ignored while ``shot_valid`` is low.
+low, and ``shot_data`` must be ignored while ``shot_valid`` is low. On both streams, valid stays
+high and data unchanged from the cycle valid rises until the word is taken. Only a core reset ends
+a word early.
 
 Figure stream
 -------------
@@ -145,7 +147,8 @@ range and the pieces beyond the main field are clipped. Charge uses each piece's
 height. A triangle that crosses a sub-field edge counts only in ``TRIANGLE_ERRORS``, even when it
 also lies outside the main field. A segment with more than 2,048 shots keeps its first 2,048 in
 clipping order, including the first pieces of a rectangle that the limit splits, and counts every
-later piece in ``DROPPED_SHOTS``.
+later shot in ``DROPPED_SHOTS``. Later pieces outside the main field and crossing triangles count
+in ``CLIPPED_PIECES`` and ``TRIANGLE_ERRORS`` as before the limit.
 
 Shot stream
 -----------
@@ -173,8 +176,10 @@ After the write that sets the bit has been acknowledged, no further segment comm
 segments committed before it are sent in full, at the pace of ``shot_ready``, and ``STATUS[2]``
 stays 1 until the last of their words has been accepted at the shot port. From then on
 ``shot_valid`` stays low until the bit is cleared, and the stream then goes on with the next
-segment, its marker first if one is due. ``fig_ready`` may fall during a long hold, once the sort
-buffers are full. The bit is cleared by ``rst_core_n`` and kept through ``rst_reg_n``.
+segment, its marker first if one is due. With the sequencer ready, the waiting segment's first
+word follows the clearing write within the pause limit of the specification's "Output pause"
+section. ``fig_ready`` may fall during a long hold, once the sort buffers are full. The bit is
+cleared by ``rst_core_n`` and kept through ``rst_reg_n``.
 
 Register port
 -------------
@@ -182,9 +187,36 @@ Register port
 The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four
 until it sees ``reg_ack`` high. ``reg_ack`` is high for exactly one ``clk_reg`` cycle, with
 ``reg_rdata`` valid in that cycle. The host may keep ``reg_req`` high in the cycle after
-``reg_ack``, which starts the next access with the values then present. An access takes about six
-``clk_reg`` cycles, because the request and the acknowledge each cross a two-flop synchronizer.
-A ``SUBFIELD`` read can take longer, as described below.
+``reg_ack``, which starts the next access with the values then present.
+
+Outside resets, ``reg_ack`` comes at the latest in the ``clk_reg`` cycle given below, counting the
+first cycle in which the host presents the request as cycle 1. The figures hold at the rated
+clocks (``clk_reg`` at 100 MHz, ``clk_core`` at 928 or 960 MHz), because the core's part is
+counted in ``clk_core`` cycles. A request that follows ``reg_ack`` with ``reg_req`` still high is
+sent into ``clk_core`` at the end of cycle 3, once the bridge has seen the previous acknowledge
+fall. The core acknowledges it within seven ``clk_core`` cycles, synchronizer included, which is
+less than one ``clk_reg`` cycle. The acknowledge then crosses two ``clk_reg`` flops, and
+``reg_ack`` is set at the next edge. An access that does not follow a ``reg_ack`` in this way
+takes one cycle less.
+
+A ``SUBFIELD`` read takes three ``clk_core`` cycles more for the table, and one more when the
+interleaver reads the table in the same cycle, which is still less than two ``clk_reg`` cycles.
+The interleaver delays a read at most once, because it reads one entry for each non-empty
+sub-field and never in two consecutive cycles. During a last pass the read waits until the pass
+has ended, at most 2,068 ``clk_core`` cycles for a segment of 2,048 shots (13 cycles to the first
+record, one for each record, one for the end of the run and six in the merge writer).
+
+.. list-table:: Latest ``reg_ack`` of an access
+   :header-rows: 1
+
+   * - Access
+     - ``clk_reg`` cycle
+   * - Write, or read of a register other than ``SUBFIELD``
+     - 7
+   * - ``SUBFIELD`` read
+     - 8
+   * - ``SUBFIELD`` read that meets a last pass
+     - 231 at 928 MHz, 223 at 960 MHz
 
 Requests that meet
 ------------------
@@ -196,7 +228,7 @@ Requests that meet
      - Outcome
    * - Counter increment and clearing write in the same ``clk_core`` cycle
      - The clear wins and that event is not counted.
-   * - Counter read while the counter changes
+   * - Counter or ``STATUS`` read while it changes
      - The value at one ``clk_core`` cycle between the request reaching the core and the
        acknowledge.
    * - ``DOSE_WEIGHT``, ``CHARGE_LIMIT`` or ``COUNT_LIMIT`` written while a segment is in flight
@@ -233,8 +265,9 @@ at least its minimum length, counted from assertion: 60 ns for ``rst_core_n`` an
      - ``fig_ready`` and ``shot_valid`` are low from the fifth ``clk_core`` edge after the
        assertion (the sixth when the synchronizer's first flop goes metastable) until the reset
        has ended. A figure or shot handshake at the first four edges is lost with the rest of the
-       state, which the reset copies clear from the fifth edge on. Every segment in flight is
-       lost.
+       state, which the reset copies clear from the fifth edge on. A shot word taken then is a
+       correct word of the stream, and the rest of its segment is lost. Every segment in flight
+       is lost.
    * - ``rst_core_n`` released
      - ``fig_ready`` can rise at the eighth ``clk_core`` edge after the release, and a handshake
        can complete from the ninth. Registers hold their reset values. The

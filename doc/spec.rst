@@ -198,19 +198,29 @@ the segment's length, and the last pass writes the output queue.
    * - ``MERGE_WAYS``
      - Run lengths
      - Passes
-     - Cycles per shot, planned
+     - Cycles per shot, segments of 2,048 shots
    * - 4
      - 8, 32, 128, 512
      - 4
-     - about 4.4
+     - 4.08
    * - 8
      - 8, 64, 512
      - 3
-     - about 3.4
+     - 3.05
    * - 16
      - 8, 128
      - 2
-     - about 2.4
+     - 2.09
+
+The figures are for segments sent back to back with ``shot_ready`` high, measured in run RT1
+(scripts/segment_rate.sh), the 4-way and 16-way ones with ``MERGE_WAYS`` set to 4 and 16. With
+eight ways a segment of ``n`` shots takes the longer of about ``3n + n/64 + 70`` ``clk_core``
+cycles for its three passes and ``2n + 24 + t + g`` cycles for its last pass, order computation
+and output. The order computation takes ``t = 137`` cycles once each parity class (section
+"Output order") has seven or more non-empty sub-fields, and ``g`` adds two cycles for each
+sub-field with one shot and one for each with two, because the output spends at least three
+cycles on a sub-field. With shots spread at random over the 256 sub-fields this gives at most
+eight cycles per shot from 39 shots per segment and at most five from 105.
 
 A segment is filled into buffer F. Its passes go F to G, G to F and so on, and the last pass reads
 whichever buffer the pass count leaves. The next segment is filled into the buffer that the last
@@ -264,9 +274,9 @@ entry (the record index of its first shot in the queue).
 A shot's charge is ``(w * h * weight) >> 12`` for a rectangle and ``(w * h * weight) >> 13`` for
 a triangle, where ``weight`` is the ``DOSE_WEIGHT`` register of its dose class. The product fits
 32 bits and the result fits 20 bits. A sub-field whose exact sum exceeds 1,048,575 is counted
-once in ``SATURATED_SUBFIELDS``. When a sub-field closes, a saturated charge above
-``CHARGE_LIMIT`` is counted in ``CHARGE_OVER`` and a count above ``COUNT_LIMIT`` in
-``COUNT_OVER``, so the reset value of ``CHARGE_LIMIT`` never counts.
+once in ``SATURATED_SUBFIELDS``. When a sub-field closes, a stored charge (saturated at
+1,048,575) above ``CHARGE_LIMIT`` is counted in ``CHARGE_OVER`` and a count above
+``COUNT_LIMIT`` in ``COUNT_OVER``, so the reset value of ``CHARGE_LIMIT`` never counts.
 
 The weights and both limits are copied into a working set when a last pass starts, so one segment
 never uses a mix of old and new values.
@@ -274,32 +284,34 @@ never uses a mix of old and new values.
 Output order
 ------------
 
-Sub-fields are visited in four class passes over the parity classes of ``(sx, sy)``: C0 (even,
-even), C1 (odd, even), C2 (odd, odd) and C3 (even, odd), so the checkerboard colour alternates
-from one class pass to the next. Two sub-fields touch when they differ by at most one in both
-``sx`` and ``sy``. Sub-fields of one class never touch, so a touching pair can only occur where
-one class pass ends and the next begins.
+Sub-fields fall into the four parity classes of ``(sx, sy)``: C0 (even, even), C1 (odd, even),
+C2 (odd, odd) and C3 (even, odd). C0 and C2 have one checkerboard colour and C1 and C3 the other.
+Two sub-fields touch when they differ by at most one in both ``sx`` and ``sy``, so sub-fields of
+one class never touch.
 
-Let P1 to Pn be the non-empty classes in this order, each listing its non-empty sub-fields in
-ascending key order. A class pass over Pk starting at ``s`` visits Pk rotated to begin at ``s`` and
-ends at ``pred_k(s)``, the element before ``s`` (cyclically, and ``s`` itself in a class of one).
-The starts ``s1`` to ``sn`` are chosen together to give the fewest touching boundaries
-``(pred_k(s_k), s_k+1)``, with this tie-break:
+A segment leaves in class passes, one for each non-empty class, and each pass visits every
+non-empty sub-field of its class once. A class order is permitted when the colour alternates from
+one pass to the next. Where the non-empty classes allow no such order (C0 and C2 only, or C1 and
+C3 only), every order of them is permitted. A touching pair can only occur where one pass ends and
+the next begins. Of all orders made of passes in a permitted class order, the block sends one with
+the fewest touching consecutive pairs. Ties are broken in two steps:
 
-#. ``cost_1(s) = 0`` for every ``s`` in P1.
-#. ``cost_k+1(t)`` is the least value of ``cost_k(s) + touch(pred_k(s), t)`` over ``s`` in Pk.
-#. ``s_n`` is the first ``t`` in Pn with the least ``cost_n(t)``.
-#. Going back from ``k = n - 1`` to 1, ``s_k`` is the first ``s`` in Pk for which
-   ``cost_k(s) + touch(pred_k(s), s_k+1)`` equals ``cost_k+1(s_k+1)``.
+#. The first class order, comparing the sequences of class numbers (C0, C1, C2, C3 when all four
+   classes are non-empty and that order has the fewest touches).
+#. Within that class order, the lowest sequence of sub-field keys, compared element by element.
 
-``touch`` is 1 for a touching pair and 0 otherwise, and "first" means lowest key. Within a
-sub-field, shots leave in queue order. Each stage's costs take only two values, ``m_k`` and
-``m_k + 1``, so the interleaver keeps one bit per sub-field and the stage minimum.
+Each pass therefore starts at a sub-field ``f``, visits the rest of its class in ascending key
+order and ends at a sub-field ``l``. Going from the first pass to the last, ``f`` is the lowest
+and then ``l`` the highest sub-field that still allows the fewest touches. Within a sub-field,
+shots leave in queue order. Shots only in (0,0), (4,0) and (5,0) leave as (4,0), (0,0), (5,0),
+and shots in (0,0), (5,2), (1,3) and (2,3) leave in the class order C2, C1, C0, C3.
 
-The order is chosen once the last pass has written the whole queue, so every class pass, the first
-one included, can be placed. Starting earlier, as the first class pass would allow, would fix
-``s1`` to the first non-empty sub-field and give touches that another start avoids (shots only in
-sub-fields (0,0), (4,0) and (5,0) must leave as (4,0), (0,0), (5,0)).
+The order is chosen once the last pass has written the whole queue. A scan of the directory
+gives, for each class, its number of non-empty sub-fields and its six lowest and six highest
+ones. These decide the order, because a sub-field touches at most four sub-fields of another
+class. The interleaver then finds the least number of touches of each permitted class order,
+walking back from the last pass, and picks ``f`` and ``l`` of each pass of the chosen class order
+going forward. The computation takes at most 260 cycles, 66 of them for the scan.
 
 Field-change markers
 ~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +327,7 @@ The output of a segment can start only after its last pass and the order computa
 sequencer always ready and the next segment's earlier passes complete, the pause between the last
 shot of one segment and the first shot (or marker) of the next is at most 3,000 ``clk_core``
 cycles: up to 2,048 cycles of records in the last pass, the tree's latency and group ends, about
-600 cycles of order computation and the first table and queue reads. The integration notes give
+260 cycles of order computation and the first table and queue reads. The integration notes give
 the sequencer buffering that covers it.
 
 Output hold
@@ -336,8 +348,9 @@ the block sends without a hold, with no word lost, repeated or reordered.
 
 The input side goes on during a hold as far as the sort buffers allow. One segment waits at the
 commit point in the output queue, the next in the merge engine before its last pass and a third
-in the other sort buffer, and ``fig_ready`` then stays low until the bit is cleared. The pause
-limit of the previous section holds with ``HOLD_OUTPUT`` at 0. A core reset clears the bit along
+in the other sort buffer, and ``fig_ready`` then stays low until the bit is cleared. With the
+sequencer ready, the waiting segment's first word follows the clearing write within the pause
+limit of the previous section. A core reset clears the bit along
 with every segment in flight, and a register-port reset leaves it.
 
 In the RTL the sequencer keeps ``out_start`` high while the bit is 1, and the interleaver takes a
@@ -374,8 +387,11 @@ acknowledged.
      - ``STATUS``
      - RO
      - 0
-     - [0] segment open at the clipper, [1] sort engine busy, [2] output busy, [7:4] log2 of
-       ``MERGE_WAYS``
+     - * [0] segment open, set when the clipper takes a header and cleared when it takes an end.
+         The input buffer holds at most two words ahead of the clipper.
+       * [1] a segment is in the sort buffers, from its fill until its last pass has finished
+       * [2] output busy
+       * [7:4] log2 of ``MERGE_WAYS``
    * - 0x008
      - ``CHARGE_LIMIT``
      - RW

@@ -200,70 +200,113 @@ def touching_pairs(order):
     return sum(1 for a, b in zip(order, order[1:]) if touch(a, b))
 
 
-def class_passes(keys):
+def class_members(keys):
     members = [[], [], [], []]
     for key in sorted(set(keys)):
         members[parity_class(key)].append(key)
-    return [pass_keys for pass_keys in members if pass_keys]
+    return members
 
 
-def rotate(pass_keys, start):
-    return pass_keys[start:] + pass_keys[:start]
+def class_passes(keys):
+    return [pass_keys for pass_keys in class_members(keys) if pass_keys]
 
 
-def stage_costs(passes):
-    """cost[k][i]: fewest touches up to the start of pass k when pass k starts at its i-th member."""
-    costs = [[0] * len(passes[0])]
-    for k in range(len(passes) - 1):
-        previous = passes[k]
-        costs.append([min(costs[k][i] + touch(previous[i - 1], target)
-                          for i in range(len(previous)))
-                      for target in passes[k + 1]])
-    return costs
+def colour(cls):
+    return cls & 1
 
 
-def choose_starts(passes):
-    costs = stage_costs(passes)
-    last = len(passes) - 1
-    starts = [0] * len(passes)
-    starts[last] = costs[last].index(min(costs[last]))
+def permitted_class_orders(keys):
+    """Permitted class orders in rank order: alternating colour where the classes allow it."""
+    classes = [c for c, pass_keys in enumerate(class_members(keys)) if pass_keys]
+    if not classes:
+        return []
+    orders = list(itertools.permutations(classes))
+    alternating = [order for order in orders
+                   if all(colour(a) != colour(b) for a, b in zip(order, order[1:]))]
+    return alternating or orders
 
-    for k in range(last - 1, -1, -1):
-        target = passes[k + 1][starts[k + 1]]
-        wanted = costs[k + 1][starts[k + 1]]
-        starts[k] = next(i for i in range(len(passes[k]))
-                         if costs[k][i] + touch(passes[k][i - 1], target) == wanted)
-    return starts
+
+def pass_ends(pass_keys):
+    """Every (first, last) pair of a pass: distinct unless the class has one member."""
+    if len(pass_keys) == 1:
+        return [(pass_keys[0], pass_keys[0])]
+    return [(f, l) for f in pass_keys for l in pass_keys if f != l]
+
+
+def suffix_costs(passes):
+    """after[k][l]: fewest touches from the end of pass k on when pass k ends at l.
+    entry[k][f]: fewest touches from pass k on when pass k starts at f."""
+    count = len(passes)
+    after = [None] * count
+    entry = [None] * count
+    after[count - 1] = {l: 0 for l in passes[count - 1]}
+    for k in range(count - 1, -1, -1):
+        if k < count - 1:
+            after[k] = {l: min(touch(l, f) + entry[k + 1][f] for f in passes[k + 1])
+                        for l in passes[k]}
+        entry[k] = {}
+        for f, l in pass_ends(passes[k]):
+            entry[k][f] = min(entry[k].get(f, count), after[k][l])
+    return after, entry
+
+
+def pass_order(pass_keys, first, last):
+    if first == last:
+        return [first]
+    return [first] + [key for key in pass_keys if key not in (first, last)] + [last]
 
 
 def interleave_order(keys):
-    passes = class_passes(keys)
-    if not passes:
-        return []
-    starts = choose_starts(passes)
-    return [key for pass_keys, start in zip(passes, starts) for key in rotate(pass_keys, start)]
-
-
-def brute_force_order(keys):
-    """Search every start combination; return (order, touches) of the rule's choice.
-
-    Among the combinations with fewest touches, the rule takes the one whose start index in the
-    last pass is lowest, then in the pass before it, and so on back to the first pass.
-    """
-    passes = class_passes(keys)
-    if not passes:
-        return [], 0
+    members = class_members(keys)
     best = None
-    for starts in itertools.product(*(range(len(p)) for p in passes)):
-        order = [key for p, s in zip(passes, starts) for key in rotate(p, s)]
-        rank = (touching_pairs(order), tuple(reversed(starts)))
-        if best is None or rank < best[0]:
-            best = (rank, order)
-    return best[1], best[0][0]
+    for classes in permitted_class_orders(keys):
+        passes = [members[c] for c in classes]
+        after, entry = suffix_costs(passes)
+        least = min(entry[0].values())
+        if best is None or least < best[0]:
+            best = (least, passes, after, entry)
+    if best is None:
+        return []
+
+    least, passes, after, entry = best
+    order = []
+    spent = 0
+    for k, pass_keys in enumerate(passes):
+        def step(f):
+            return touch(order[-1], f) if order else 0
+        first = min(f for f in pass_keys if spent + step(f) + entry[k][f] == least)
+        spent += step(first)
+        last = max(l for f, l in pass_ends(pass_keys)
+                   if f == first and spent + after[k][l] == least)
+        order += pass_order(pass_keys, first, last)
+    return order
+
+
+def brute_force_order(keys, whole_passes=True):
+    """Search every permitted order and return (order, touches) of the rule's choice.
+
+    The rank is (touches, class order rank, key sequence). With whole_passes every permutation
+    of every pass is tried; otherwise every first and last sub-field with the rest ascending."""
+    members = class_members(keys)
+    best = None
+    for rank, classes in enumerate(permitted_class_orders(keys)):
+        if whole_passes:
+            choices = [list(itertools.permutations(members[c])) for c in classes]
+        else:
+            choices = [[pass_order(members[c], f, l) for f, l in pass_ends(members[c])]
+                       for c in classes]
+        for passes in itertools.product(*choices):
+            order = [key for pass_keys in passes for key in pass_keys]
+            candidate = (touching_pairs(order), rank, order)
+            if best is None or candidate < best:
+                best = candidate
+    if best is None:
+        return [], 0
+    return best[2], best[0]
 
 
 def minimal_touches(keys):
-    return brute_force_order(keys)[1]
+    return brute_force_order(keys, whole_passes=False)[1]
 
 
 # block

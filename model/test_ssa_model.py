@@ -123,7 +123,7 @@ def test_r8_case():
     assert ssa.touching_pairs(order) == 0
 
 
-def test_first_class_start_is_chosen_backwards():
+def test_first_pass_start_is_free():
     order = ssa.interleave_order([key_of(0, 0), key_of(4, 0), key_of(5, 0)])
     assert [position(k) for k in order] == [(4, 0), (0, 0), (5, 0)]
 
@@ -133,11 +133,31 @@ def test_unavoidable_touch():
     assert ssa.touching_pairs(order) == 1
 
 
+def test_rotation_end_is_free():
+    keys = [key_of(3, 0), key_of(3, 1), key_of(1, 2), key_of(2, 2), key_of(3, 2), key_of(0, 3)]
+    order = ssa.interleave_order(keys)
+    assert [position(k) for k in order] == [(2, 2), (3, 0), (3, 2), (1, 2), (3, 1), (0, 3)]
+    assert ssa.touching_pairs(order) == 0
+
+
+def test_class_order_is_free():
+    order = ssa.interleave_order([key_of(0, 0), key_of(5, 2), key_of(1, 3), key_of(2, 3)])
+    assert [position(k) for k in order] == [(1, 3), (5, 2), (0, 0), (2, 3)]
+    assert ssa.touching_pairs(order) == 0
+
+
+def test_colour_alternates_where_possible():
+    order = ssa.interleave_order([key_of(0, 0), key_of(1, 0), key_of(0, 1)])
+    assert [ssa.parity_class(k) for k in order] == [1, 0, 3]
+    order = ssa.interleave_order([key_of(0, 0), key_of(1, 1)])
+    assert [position(k) for k in order] == [(0, 0), (1, 1)]
+
+
 @pytest.mark.parametrize("seed", range(400))
 def test_order_matches_brute_force(seed):
     rng = random.Random(seed)
     area = rng.choice([3, 4, 6, 16])
-    keys = {key_of(rng.randrange(area), rng.randrange(area)) for _ in range(rng.randint(1, 9))}
+    keys = {key_of(rng.randrange(area), rng.randrange(area)) for _ in range(rng.randint(1, 7))}
     order = ssa.interleave_order(keys)
     expected, touches = ssa.brute_force_order(keys)
     assert sorted(order) == sorted(keys)
@@ -145,12 +165,24 @@ def test_order_matches_brute_force(seed):
     assert ssa.touching_pairs(order) == touches == ssa.minimal_touches(keys)
 
 
+@pytest.mark.parametrize("seed", range(300))
+def test_order_matches_search_of_pass_ends(seed):
+    rng = random.Random(5000 + seed)
+    area = rng.choice([4, 5, 6, 8])
+    keys = {key_of(rng.randrange(area), rng.randrange(area)) for _ in range(rng.randint(6, 16))}
+    order = ssa.interleave_order(keys)
+    assert order == ssa.brute_force_order(keys, whole_passes=False)[0]
+
+
 @pytest.mark.parametrize("seed", range(200))
-def test_stage_costs_take_two_values(seed):
+def test_suffix_costs_take_two_values(seed):
     rng = random.Random(1000 + seed)
     keys = {rng.randrange(256) for _ in range(rng.randint(2, 40))}
-    for costs in ssa.stage_costs(ssa.class_passes(keys)):
-        assert max(costs) - min(costs) <= 1
+    for classes in ssa.permitted_class_orders(keys):
+        passes = [ssa.class_members(keys)[c] for c in classes]
+        after, entry = ssa.suffix_costs(passes)
+        for costs in after + entry:
+            assert max(costs.values()) - min(costs.values()) <= 1
 
 
 def test_classes_never_touch_inside():

@@ -1,22 +1,23 @@
 module interleave_order (
   input  logic         clk,
   input  logic         reset,
-  input  logic         scan_en,
 
   input  logic         start,
   input  logic [255:0] nonempty,
   output logic         done,
-  output logic [23:0]  class_start
+  output logic [2:0]   pass_count,
+  output logic [7:0]   pass_class,
+  output logic [23:0]  pass_first,
+  output logic [23:0]  pass_last
 );
 
-  localparam logic [2:0] IDLE          = 3'd0;
-  localparam logic [2:0] FORWARD       = 3'd1;
-  localparam logic [2:0] FORWARD_END   = 3'd2;
-  localparam logic [2:0] TRACE_START   = 3'd3;
-  localparam logic [2:0] TRACE_SEEK    = 3'd4;
-  localparam logic [2:0] BACKWARD      = 3'd5;
-  localparam logic [2:0] BACKWARD_END  = 3'd6;
-  localparam logic [2:0] FINISHED      = 3'd7;
+  localparam logic [2:0] IDLE         = 3'd0;
+  localparam logic [2:0] COLLECT      = 3'd1;
+  localparam logic [2:0] ORDER        = 3'd2;
+  localparam logic [2:0] STAGE        = 3'd3;
+  localparam logic [2:0] SELECT_FIRST = 3'd4;
+  localparam logic [2:0] SELECT_LAST  = 3'd5;
+  localparam logic [2:0] FINISHED     = 3'd6;
 
   // class c holds the sub-fields with sx parity c[1]^c[0] and sy parity c[1];
   // index {sy[3:1], sx[3:1]} runs in raster order inside the class
@@ -34,326 +35,411 @@ module interleave_order (
     touch = near(a[3:0], b[3:0]) & near(a[7:4], b[7:4]);
   endfunction
 
-  // end lists: {class[1:0], over, valid[3:0], index x4}, newest entry in bits [5:0].
-  // a sub-field is covered when every listed end touches it, which puts its cost one above
-  // the previous class's minimum; more than four ends never all touch one sub-field
-  function automatic logic covered(input logic [30:0] list, input logic [7:0] key);
-    covered = list[24] & ~list[28];
-    for (int j = 0; j < 4; j++) begin
-      if (list[24 + j] & ~touch(key_of(list[30:29], list[6*j +: 6]), key)) begin
-        covered = 1'b0;
-      end
-    end
-  endfunction
-
-  function automatic logic [28:0] push(input logic [28:0] list, input logic [5:0] index);
-    push = {list[28] | list[27], list[26:24], 1'b1, list[17:0], index};
+  // the 24 orders of the four classes, ascending as sequences; the first pass in bits [1:0]
+  function automatic logic [7:0] permutation(input logic [4:0] number);
+    case (number)
+      5'd0: permutation = 8'he4;
+      5'd1: permutation = 8'hb4;
+      5'd2: permutation = 8'hd8;
+      5'd3: permutation = 8'h78;
+      5'd4: permutation = 8'h9c;
+      5'd5: permutation = 8'h6c;
+      5'd6: permutation = 8'he1;
+      5'd7: permutation = 8'hb1;
+      5'd8: permutation = 8'hc9;
+      5'd9: permutation = 8'h39;
+      5'd10: permutation = 8'h8d;
+      5'd11: permutation = 8'h2d;
+      5'd12: permutation = 8'hd2;
+      5'd13: permutation = 8'h72;
+      5'd14: permutation = 8'hc6;
+      5'd15: permutation = 8'h36;
+      5'd16: permutation = 8'h4e;
+      5'd17: permutation = 8'h1e;
+      5'd18: permutation = 8'h93;
+      5'd19: permutation = 8'h63;
+      5'd20: permutation = 8'h87;
+      5'd21: permutation = 8'h27;
+      5'd22: permutation = 8'h4b;
+      5'd23: permutation = 8'h1b;
+      default: permutation = 8'h1b;
+    endcase
   endfunction
 
   logic [2:0] state;
-  logic [1:0] cls;
+  logic [4:0] number;
+  logic [7:0] order;
+  logic [7:0] previous_key;
 
-  // scan pipeline
-  logic       a_valid;
-  logic [5:0] a_index;
-  logic       b_valid;
-  logic [5:0] b_index;
-  logic       b_filled;
-  logic       c_valid;
-  logic [5:0] c_index;
-  logic       c_filled;
-  logic       c_covered;
+  // directory scan: per class the member count (saturating at 7), and the six lowest and the
+  // six highest member indices. A sub-field touches at most four of another class, so these
+  // decide the order.
+  logic       scan_valid;
+  logic [5:0] scan_index;
+  logic       fill_valid;
+  logic [5:0] fill_index;
+  logic [3:0] fill_bit;
 
-  logic [92:0] stored_lists;
-  logic [30:0] class_list;
-  logic        scan_begin;
-  logic        scan_drained;
-
-  always_comb begin
-    case (cls)
-      2'd1: class_list = stored_lists[30:0];
-      2'd2: class_list = stored_lists[61:31];
-      2'd3: class_list = stored_lists[92:62];
-      default: class_list = 31'd0;
-    endcase
-  end
-
-  assign scan_drained = ~a_valid & ~b_valid;
+  logic [2:0]  count   [0:3];
+  logic [35:0] lowest  [0:3];
+  logic [35:0] highest [0:3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      a_valid <= 1'b0;
-      a_index <= 6'd0;
-      b_valid <= 1'b0;
-      c_valid <= 1'b0;
+      scan_valid <= 1'b0;
+      fill_valid <= 1'b0;
     end else begin
-      if (scan_begin) begin
-        a_valid <= 1'b1;
-        a_index <= 6'd0;
-      end else if (a_valid) begin
-        a_valid <= (a_index != 6'd63);
-        a_index <= a_index + 6'd1;
+      if ((state == IDLE) & start) begin
+        scan_valid <= 1'b1;
+      end else if (scan_index == 6'd63) begin
+        scan_valid <= 1'b0;
       end
-      b_valid <= a_valid;
-      c_valid <= b_valid;
+      fill_valid <= scan_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_index <= a_index;
-    b_filled <= nonempty[key_of(cls, a_index)];
-    c_index <= b_index;
-    c_filled <= b_filled;
-    c_covered <= covered(class_list, key_of(cls, b_index));
-  end
-
-  // forward collection
-  logic        seen;
-  logic [5:0]  first_index;
-  logic        first_covered;
-  logic [5:0]  prev_index;
-  logic        zero_found;
-  logic [5:0]  zero_index;
-  logic [28:0] zero_list;
-  logic [28:0] all_list;
-  logic [28:0] zero_final;
-  logic [28:0] end_list;
-
-  logic forward_element;
-  logic collect_clear;
-  logic push_zero;
-  logic push_all;
-
-  assign forward_element = (state == FORWARD) & c_valid & c_filled;
-  assign collect_clear = ((state == IDLE) & start) | (state == FORWARD_END);
-  assign push_zero = forward_element & seen & ~c_covered;
-  assign push_all = forward_element;
-
-  // the first element's predecessor is the last one, known only at the end. when every
-  // element is covered the minimum rises by one and every element becomes a possible end.
-  assign zero_final = first_covered ? zero_list : push(zero_list, prev_index);
-  assign end_list = zero_found ? zero_final : all_list;
-
-  always_ff @(posedge clk) begin
-    if (collect_clear) begin
-      seen <= 1'b0;
-      zero_found <= 1'b0;
-    end else if (forward_element) begin
-      seen <= 1'b1;
-      prev_index <= c_index;
-      if (~seen) begin
-        first_index <= c_index;
-        first_covered <= c_covered;
-      end
-      if (~c_covered & ~zero_found) begin
-        zero_found <= 1'b1;
-        zero_index <= c_index;
-      end
+    if ((state == IDLE) & start) begin
+      scan_index <= 6'd0;
+    end else if (scan_valid) begin
+      scan_index <= scan_index + 6'd1;
+    end
+    fill_index <= scan_index;
+    for (int c = 0; c < 4; c++) begin
+      fill_bit[c] <= nonempty[key_of(2'(c), scan_index)];
     end
   end
 
-  logic zero_list_clk;
-  logic all_list_clk;
-
-  clock_gate u_zero_list_gate (
-    .clk         (clk),
-    .enable      (collect_clear | push_zero),
-    .test_enable (scan_en),
-    .gated_clk   (zero_list_clk)
-  );
-
-  clock_gate u_all_list_gate (
-    .clk         (clk),
-    .enable      (collect_clear | push_all),
-    .test_enable (scan_en),
-    .gated_clk   (all_list_clk)
-  );
-
-  always_ff @(posedge zero_list_clk) begin
-    zero_list <= collect_clear ? 29'd0 : push(zero_list, prev_index);
-  end
-
-  always_ff @(posedge all_list_clk) begin
-    all_list <= collect_clear ? 29'd0 : push(all_list, c_index);
-  end
-
-  // end list of the latest filled class, copied to every later class
-  logic class_done;
-  assign class_done = (state == FORWARD_END) & seen;
-
-  for (genvar j = 1; j < 4; j++) begin : list_store
-    logic        store_clk;
-    logic        store;
-    logic [30:0] list;
-    assign store = ((state == IDLE) & start) | (class_done & (cls < j));
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (store),
-      .test_enable (scan_en),
-      .gated_clk   (store_clk)
-    );
-
-    always_ff @(posedge store_clk) begin
-      list <= (state == IDLE) ? 31'd0 : {cls, end_list};
-    end
-
-    assign stored_lists[31*(j-1) +: 31] = list;
-  end
-
-  // class summary
-  logic [3:0] class_filled;
-  logic [5:0] class_last [0:3];
-  logic [3:0] class_raised;
-  logic       any_filled;
-  logic [1:0] last_filled;
-  logic [5:0] final_index;
-  logic       final_raised;
-
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      class_filled <= 4'd0;
-      any_filled <= 1'b0;
-    end else if (class_done) begin
-      class_filled[cls] <= 1'b1;
-      class_last[cls] <= prev_index;
-      class_raised[cls] <= ~zero_found;
-      any_filled <= 1'b1;
-      last_filled <= cls;
-      final_index <= zero_found ? zero_index : first_index;
-      final_raised <= ~zero_found;
-    end
-  end
-
-  // backward trace
-  logic [7:0] next_key;
-  logic       next_raised;
-  logic [5:0] pred_index;
-  logic       found;
-  logic [5:0] found_index;
-  logic       found_covered;
-  logic       trace_element;
-  logic       element_raised;
-  logic       element_touch;
-  logic       element_match;
-  logic       trace_begin;
-  logic [1:0] lower_class;
-
-  assign lower_class = cls - 2'd1;
-  assign trace_begin = (state == TRACE_SEEK) & (cls != 2'd0) & class_filled[lower_class];
-  assign trace_element = (state == BACKWARD) & c_valid & c_filled;
-  assign element_raised = c_covered & ~class_raised[cls];
-  assign element_touch = touch(key_of(cls, pred_index), next_key);
-  // first start whose cost plus the boundary touch equals the cost of the next class's start
-  assign element_match = next_raised ? (~element_raised | ~element_touch) : (~element_raised & ~element_touch);
-
-  always_ff @(posedge clk) begin
-    if (trace_begin) begin
-      pred_index <= class_last[lower_class];
-      found <= 1'b0;
-    end else if (trace_element) begin
-      pred_index <= c_index;
-      if (element_match & ~found) begin
-        found <= 1'b1;
-        found_index <= c_index;
-        found_covered <= c_covered;
-      end
-    end
-  end
-
-  logic next_clk;
-  logic next_load;
-  logic [8:0] next_value;
-
-  assign next_load = ((state == TRACE_START) & any_filled) | (state == BACKWARD_END);
-  assign next_value = (state == TRACE_START) ? {key_of(last_filled, final_index), final_raised}
-                                              : {key_of(cls, found_index), found_covered};
-
-  clock_gate u_next_gate (
-    .clk         (clk),
-    .enable      (next_load),
-    .test_enable (scan_en),
-    .gated_clk   (next_clk)
-  );
-
-  always_ff @(posedge next_clk) begin
-    {next_key, next_raised} <= next_value;
-  end
-
-  // one register per class start. a write at a variable part-select offset is read by
-  // Yosys as a select from a negative offset, which Verilator simulates wrongly.
-  logic [1:0] start_class;
-  logic [5:0] start_index;
-
-  assign start_class = (state == TRACE_START) ? last_filled : cls;
-  assign start_index = (state == TRACE_START) ? final_index : found_index;
-
-  for (genvar j = 0; j < 4; j++) begin : start_store
-    logic [5:0] index;
+  for (genvar c = 0; c < 4; c++) begin : class_list
+    logic add;
+    assign add = fill_valid & fill_bit[c];
 
     always_ff @(posedge clk) begin
-      if (next_load & (start_class == 2'(j))) begin
-        index <= start_index;
+      if ((state == IDLE) & start) begin
+        count[c] <= 3'd0;
+      end else if (add & (count[c] != 3'd7)) begin
+        count[c] <= count[c] + 3'd1;
       end
     end
 
-    assign class_start[6*j +: 6] = index;
+    for (genvar j = 0; j < 6; j++) begin : entry
+      always_ff @(posedge clk) begin
+        if (add & (count[c] == 3'(j))) begin
+          lowest[c][6*j +: 6] <= fill_index;
+        end
+        if (add) begin
+          highest[c][6*j +: 6] <= (j == 0) ? fill_index : highest[c][6*((j == 0) ? 0 : j - 1) +: 6];
+        end
+      end
+    end
   end
 
+  // classes and permitted orders
+  logic [3:0] filled;
+  logic [2:0] filled_count;
+  logic       alternation;
+
+  for (genvar c = 0; c < 4; c++) begin : class_filled
+    assign filled[c] = (count[c] != 3'd0);
+  end
+
+  assign filled_count = 3'(filled[0]) + 3'(filled[1]) + 3'(filled[2]) + 3'(filled[3]);
+  // C0 and C2 share a colour, as do C1 and C3
+  assign alternation = ~((filled[0] & filled[2] & ~filled[1] & ~filled[3]) |
+                         (filled[1] & filled[3] & ~filled[0] & ~filled[2]));
+
+  // a permutation stands for the class order of its non-empty classes when those come first
+  // and the empty ones follow in ascending order
+  logic [7:0] candidate;
+  logic       permitted;
+
+  assign candidate = order;
+
+  always_comb begin
+    permitted = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if ((3'(i) < filled_count) != filled[candidate[2*i +: 2]]) permitted = 1'b0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      if ((3'(i) >= filled_count) & (candidate[2*i +: 2] > candidate[2*i + 2 +: 2])) permitted = 1'b0;
+      if ((3'(i + 1) < filled_count) & alternation & (candidate[2*i] == candidate[2*i + 2])) permitted = 1'b0;
+    end
+  end
+
+  // backward stage of one pass: the costs from its last sub-field on take the values s and s+1.
+  // a member is raised (cost s+1) when it touches every start of the next pass that keeps that
+  // pass's least cost. Only a set of at most four such starts can raise a member. The pass's
+  // starts that keep its least cost are all its members except the single unraised one, when
+  // there is exactly one and the class has more members.
+  //
+  // one touch unit compares six members of a pass with one sub-field per cycle: the starts of
+  // the next pass in turn during a stage and while the last sub-field is chosen, and the
+  // previous pass's last sub-field while the first is chosen.
+  logic       tracing;
+  logic [1:0] stage;
+  logic [1:0] stage_class;
+  logic [1:0] next_class;
+  logic [1:0] next_cost;
+  logic [5:0] raised;
+  logic [5:0] remaining;
+  logic [2:0] probe;
+  logic [7:0] probe_key;
+  logic [35:0] members;
+  logic [5:0] touching;
+  logic       scanning;
+
+  assign order = permutation(number);
+  assign stage_class = order[2*stage +: 2];
+  assign next_class = order[2*(stage + 2'd1) +: 2];
+  assign members = (state == SELECT_LAST) ? highest[stage_class] : lowest[stage_class];
+  assign scanning = (remaining != 6'd0);
+
+  always_comb begin
+    probe = 3'd0;
+    for (int t = 5; t >= 0; t--) begin
+      if (remaining[t]) probe = 3'(t);
+    end
+  end
+
+  assign probe_key = (state == SELECT_FIRST) ? previous_key : key_of(next_class, lowest[next_class][6*probe +: 6]);
+
+  for (genvar j = 0; j < 6; j++) begin : touch_unit
+    assign touching[j] = touch(key_of(stage_class, members[6*j +: 6]), probe_key);
+  end
+
+  // stage result
+  logic [5:0] stage_valid;
+  logic [2:0] unraised_count;
+  logic [2:0] unique_index;
+  logic       all_raised;
+  logic       unique_start;
+  logic [1:0] stage_cost;
+  logic [5:0] stage_mask;
+  logic [2:0] stage_size;
+  logic [5:0] following_valid;
+
+  always_comb begin
+    unraised_count = 3'd0;
+    unique_index = 3'd0;
+    for (int j = 0; j < 6; j++) begin
+      stage_valid[j] = (3'(j) < count[stage_class]);
+      following_valid[j] = (3'(j) < count[order[2*(stage - 2'd1) +: 2]]);
+      if (stage_valid[j] & ~raised[j]) begin
+        unraised_count = unraised_count + 3'd1;
+        unique_index = 3'(j);
+      end
+    end
+    all_raised = (unraised_count == 3'd0);
+    unique_start = ~all_raised & (unraised_count == 3'd1) & (count[stage_class] != 3'd1);
+    stage_cost = next_cost + 2'(all_raised);
+    stage_mask = stage_valid & ~(unique_start ? 6'(1 << unique_index) : 6'd0);
+    stage_size = count[stage_class] - 3'(unique_start);
+  end
+
+  // best class order, and per pass of it
+  logic       permitted_order;
+  logic       stage_done;
+  logic       order_done;
+  logic       better;
+  logic [1:0] best_cost;
+  logic [4:0] best_number;
+  logic       best_found;
+  logic [1:0] pass_cost   [0:3];
+  logic [3:0] pass_all_raised;
+  logic [3:0] pass_unique;
+  logic [2:0] pass_unique_index [0:3];
+  logic [5:0] pass_mask   [0:3];
+  logic [2:0] pass_size   [0:3];
+
+  assign permitted_order = permitted;
+  assign stage_done = (state == STAGE) & ~scanning;
+  assign order_done = stage_done & (stage == 2'd0);
+  assign better = order_done & ~tracing & (~best_found | (stage_cost < best_cost));
+
+  always_ff @(posedge clk) begin
+    if (state == COLLECT) begin
+      best_found <= 1'b0;
+      best_cost <= 2'd3;
+      best_number <= 5'd0;
+    end else if (better) begin
+      best_found <= 1'b1;
+      best_cost <= stage_cost;
+      best_number <= number;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : pass_store
+    always_ff @(posedge clk) begin
+      if (stage_done & tracing & (stage == 2'(k))) begin
+        pass_cost[k] <= stage_cost;
+        pass_all_raised[k] <= all_raised;
+        pass_unique[k] <= unique_start;
+        pass_unique_index[k] <= unique_index;
+        pass_mask[k] <= stage_mask;
+        pass_size[k] <= stage_size;
+      end
+    end
+  end
+
+  // forward choice: the lowest first and then the highest last sub-field that keep the least
+  // total, with the touches spent so far
+  logic [1:0] spent;
+  logic [1:0] need;
+  logic [5:0] first_ok;
+  logic [5:0] last_ok;
+  logic [2:0] first_pick;
+  logic [2:0] last_pick;
+  logic [5:0] chosen_first;
+  logic [5:0] first_index [0:3];
+  logic [5:0] last_index  [0:3];
+  logic [5:0] touched;
+  logic       final_pass;
+  logic       check_last;
+
+  assign final_pass = (stage == 2'(filled_count - 3'd1));
+  assign need = best_cost - spent - pass_cost[stage];
+  assign touched = (stage != 2'd0) ? touching : 6'd0;
+  assign check_last = ~final_pass & ~pass_all_raised[stage] & (pass_size[stage + 2'd1] <= 3'd4);
+
+  always_comb begin
+    first_pick = 3'd0;
+    last_pick = 3'd0;
+    for (int j = 5; j >= 0; j--) begin
+      logic barred;
+      barred = pass_unique[stage] & (pass_unique_index[stage] == 3'(j));
+      first_ok[j] = stage_valid[j] & ({1'b0, touched[j]} + {1'b0, barred} <= need);
+      if (first_ok[j]) first_pick = 3'(j);
+    end
+    for (int j = 5; j >= 0; j--) begin
+      last_ok[j] = stage_valid[j] &
+                   ((count[stage_class] == 3'd1) | (highest[stage_class][6*j +: 6] != chosen_first)) &
+                   (~raised[j] | (need != 2'd0));
+      if (last_ok[j]) last_pick = 3'(j);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SELECT_FIRST) begin
+      spent <= spent + 2'(touched[first_pick]);
+      chosen_first <= lowest[stage_class][6*first_pick +: 6];
+    end else if ((state == SELECT_LAST) & ~scanning) begin
+      previous_key <= key_of(stage_class, highest[stage_class][6*last_pick +: 6]);
+    end else if (state != SELECT_LAST) begin
+      spent <= 2'd0;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : choice_store
+    always_ff @(posedge clk) begin
+      if ((state == SELECT_FIRST) & (stage == 2'(k))) begin
+        first_index[k] <= lowest[stage_class][6*first_pick +: 6];
+      end
+      if ((state == SELECT_LAST) & ~scanning & (stage == 2'(k))) begin
+        last_index[k] <= highest[stage_class][6*last_pick +: 6];
+      end
+    end
+    assign pass_first[6*k +: 6] = first_index[k];
+    assign pass_last[6*k +: 6] = last_index[k];
+  end
+
+  assign pass_count = filled_count;
+  assign pass_class = order;
+
   // sequence
-  assign scan_begin = ((state == IDLE) & start) | ((state == FORWARD_END) & (cls != 2'd3)) | trace_begin;
+  logic last_number;
+  assign last_number = (number == 5'd23);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      cls <= 2'd0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state <= FORWARD;
-            cls <= 2'd0;
+            state <= COLLECT;
           end
         end
-        FORWARD: begin
-          if (scan_drained) begin
-            state <= FORWARD_END;
+        COLLECT: begin
+          if (~scan_valid & ~fill_valid) begin
+            state <= ORDER;
           end
         end
-        FORWARD_END: begin
-          if (cls == 2'd3) begin
-            state <= TRACE_START;
-          end else begin
-            state <= FORWARD;
-            cls <= cls + 2'd1;
+        ORDER: begin
+          if (permitted_order | last_number) begin
+            state <= STAGE;
           end
         end
-        TRACE_START: begin
-          state <= any_filled ? TRACE_SEEK : FINISHED;
-          cls <= last_filled;
-        end
-        TRACE_SEEK: begin
-          if (cls == 2'd0) begin
-            state <= FINISHED;
-          end else begin
-            cls <= lower_class;
-            if (class_filled[lower_class]) begin
-              state <= BACKWARD;
-            end
+        STAGE: begin
+          if (order_done & tracing) begin
+            state <= SELECT_FIRST;
+          end else if (order_done) begin
+            state <= ORDER;
           end
         end
-        BACKWARD: begin
-          if (scan_drained) begin
-            state <= BACKWARD_END;
-          end
+        SELECT_FIRST: begin
+          state <= SELECT_LAST;
         end
-        BACKWARD_END: begin
-          state <= TRACE_SEEK;
+        SELECT_LAST: begin
+          if (~scanning) begin
+            state <= final_pass ? FINISHED : SELECT_FIRST;
+          end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // a class order is evaluated from its last pass back; the trace repeats the best one and
+  // keeps its stages. The search ends on the last permutation, permitted or not.
+  logic begin_order;
+  logic begin_trace;
+
+  assign begin_trace = ((state == ORDER) & ~permitted_order & last_number) |
+                       (order_done & ~tracing & last_number);
+  assign begin_order = ((state == ORDER) & permitted_order) | begin_trace;
+
+  always_ff @(posedge clk) begin
+    if (state == COLLECT) begin
+      number <= 5'd0;
+      tracing <= 1'b0;
+    end else if (begin_trace) begin
+      number <= better ? number : best_number;
+      tracing <= 1'b1;
+    end else if (((state == ORDER) & ~permitted_order) | (order_done & ~tracing)) begin
+      number <= number + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_order) begin
+      stage <= 2'(filled_count - 3'd1);
+      next_cost <= 2'd0;
+      raised <= 6'd0;
+      remaining <= 6'd0;
+    end else if (state == STAGE) begin
+      if (scanning) begin
+        raised <= raised & touching;
+        remaining <= remaining & ~6'(1 << probe);
+      end else if (stage != 2'd0) begin
+        stage <= stage - 2'd1;
+        next_cost <= stage_cost;
+        raised <= (stage_size <= 3'd4) ? following_valid : 6'd0;
+        remaining <= (stage_size <= 3'd4) ? stage_mask : 6'd0;
+      end else begin
+        stage <= 2'd0;
+      end
+    end else if (state == SELECT_FIRST) begin
+      raised <= check_last ? stage_valid : 6'd0;
+      remaining <= check_last ? pass_mask[stage + 2'd1] : 6'd0;
+    end else if (state == SELECT_LAST) begin
+      if (scanning) begin
+        raised <= raised & touching;
+        remaining <= remaining & ~6'(1 << probe);
+      end else begin
+        stage <= stage + 2'd1;
+      end
     end
   end
 

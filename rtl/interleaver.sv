@@ -81,7 +81,10 @@ module interleaver (
   logic        empty_segment;
   logic        silent_end;
   logic        order_done;
-  logic [23:0] class_start;
+  logic [2:0]  pass_count;
+  logic [7:0]  pass_class;
+  logic [23:0] pass_first;
+  logic [23:0] pass_last;
   logic        marker_pending;
   logic        marker_last;
   logic        marker_push;
@@ -165,41 +168,49 @@ module interleaver (
 
   // visiting order
   interleave_order u_order (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .start       (accept & ~empty_segment),
-    .nonempty    (dir_nonempty),
-    .done        (order_done),
-    .class_start (class_start)
+    .clk        (clk),
+    .reset      (reset),
+    .start      (accept & ~empty_segment),
+    .nonempty   (dir_nonempty),
+    .done       (order_done),
+    .pass_count (pass_count),
+    .pass_class (pass_class),
+    .pass_first (pass_first),
+    .pass_last  (pass_last)
   );
 
-  // sub-field walk: each class from its start to the end, then from 0 up to the start
+  // sub-field walk: each pass in three phases, its first sub-field, the rest of its class in
+  // ascending order, and its last sub-field
   logic        walk_begin;
   logic        walk_active;
+  logic [1:0]  walk_pass;
+  logic [1:0]  walk_phase;
   logic [1:0]  walk_class;
-  logic        walk_wrap;
   logic [63:0] walk_set;
   logic        walk_any;
   logic        walk_step;
   logic        walk_phase_end;
   logic        walk_load;
-  logic [2:0]  phase_next;
+  logic        walk_final;
+  logic [1:0]  load_pass;
+  logic [1:0]  load_phase;
   logic [1:0]  load_class;
-  logic        load_wrap;
+  logic [5:0]  load_first;
+  logic [5:0]  load_last;
   logic [63:0] class_set;
-  logic [5:0]  class_first;
-  logic [63:0] from_start;
   logic [63:0] load_set;
   logic        key_valid;
   logic [7:0]  walk_key;
   logic        key_take;
 
   assign walk_begin = (state == ORDER) & order_done;
-  assign phase_next = {walk_class, walk_wrap} + 3'd1;
-  assign load_class = walk_begin ? 2'd0 : phase_next[2:1];
-  assign load_wrap = ~walk_begin & phase_next[0];
-  assign class_first = class_start[6*load_class +: 6];
+  assign walk_final = (walk_phase == 2'd2) & ({1'b0, walk_pass} == pass_count - 3'd1);
+  assign load_pass = walk_begin ? 2'd0 : walk_pass + 2'(walk_phase == 2'd2);
+  assign load_phase = (walk_begin | (walk_phase == 2'd2)) ? 2'd0 : walk_phase + 2'd1;
+  assign load_class = pass_class[2*load_pass +: 2];
+  assign load_first = pass_first[6*load_pass +: 6];
+  assign load_last = pass_last[6*load_pass +: 6];
+  assign walk_class = pass_class[2*walk_pass +: 2];
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -209,11 +220,13 @@ module interleaver (
         2'd2: class_set[i] = dir_nonempty[key_of(2'd2, 6'(i))];
         default: class_set[i] = dir_nonempty[key_of(2'd3, 6'(i))];
       endcase
-      from_start[i] = (6'(i) >= class_first);
     end
+    case (load_phase)
+      2'd0: load_set = 64'(1) << load_first;
+      2'd1: load_set = class_set & ~(64'(1) << load_first) & ~(64'(1) << load_last);
+      default: load_set = (load_first != load_last) ? 64'(1) << load_last : 64'd0;
+    endcase
   end
-
-  assign load_set = class_set & (load_wrap ? ~from_start : from_start);
 
   // lowest set bit; the prefix or is written as a six-level doubling network
   // because a shared ripple of 64 is what area mapping otherwise leaves
@@ -253,11 +266,12 @@ module interleaver (
     end else begin
       if (walk_begin) begin
         walk_active <= 1'b1;
-        walk_class <= 2'd0;
-        walk_wrap <= 1'b0;
+        walk_pass <= 2'd0;
+        walk_phase <= 2'd0;
       end else if (walk_phase_end) begin
-        walk_active <= ~((walk_class == 2'd3) & walk_wrap);
-        {walk_class, walk_wrap} <= phase_next;
+        walk_active <= ~walk_final;
+        walk_pass <= load_pass;
+        walk_phase <= load_phase;
       end
       if (walk_step) begin
         key_valid <= 1'b1;
@@ -490,14 +504,22 @@ module interleaver (
     .occupied    (occupied)
   );
 
-  // events
+  // events. A segment sent in full and an empty segment taken in the same cycle make two
+  // increments, the second one a cycle later.
+  logic       segment_owed;
+  logic [1:0] segment_ends;
+
+  assign segment_ends = 2'(sent & sent_last) + 2'(silent_end) + 2'(segment_owed);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ev_shot_out <= 1'b0;
       ev_segment_out <= 1'b0;
+      segment_owed <= 1'b0;
     end else begin
       ev_shot_out <= sent & ~sent_marker;
-      ev_segment_out <= (sent & sent_last) | silent_end;
+      ev_segment_out <= segment_ends != 2'd0;
+      segment_owed <= segment_ends == 2'd2;
     end
   end
 

@@ -685,3 +685,36 @@ Run table
      - DRC, LVS and routing pass
      - databases equal B14's (RP5); 5 h 32 min
      - ``release_1.2.rst``, ``build_time.rst``, ``reproducibility.rst``
+   * - OT1
+     - 7a9fd8f RTL with the new tests
+     - bench with the order cases and the ``SEGMENTS_OUT`` collision: ``directed`` fails (41
+       errors), as the faults predict
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``output_order.rst``
+   * - F4
+     - mended RTL (next commit)
+     - signoff lock, design, bench, coverage, mutants: pass, 99.6% lines, 99.1% branches, 29 of
+       30 and 19 of 20 mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``output_order.rst``
+   * - RT1
+     - mended RTL
+     - segment rate at 8 ways, segments back to back: 3.05 cycles per shot at 2,048 shots, 122
+       cycles for a segment of one shot
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``output_order.rst``

@@ -1011,6 +1011,10 @@ module ssa_tb;
   // reference visiting order of a set of non-empty sub-fields
   int order_keys [256];
   int order_length;
+  int class_members [4][64];
+  int class_size [4];
+  int cost_from_first [4][64];
+  int cost_after_last [4][64];
 
   function automatic int key_class(input int key);
     int x = key & 1;
@@ -1018,67 +1022,113 @@ module ssa_tb;
     return y ? (x ? 2 : 3) : x;
   endfunction
 
-  function automatic void visit_order(input bit filled [256]);
-    int members [4][64];
-    int size [4];
-    int cost [4][64];
-    int start [4];
-    int classes [4];
-    int n = 0;
-    int least;
+  // least touches of a class order, with the least for each first and each last sub-field of a pass
+  function automatic int order_cost(input int trial [4], input int count);
+    int least = 1 << 20;
+    for (int p = count - 1; p >= 0; p--) begin
+      int c = trial[p];
+      for (int j = 0; j < class_size[c]; j++) begin
+        cost_after_last[p][j] = (p == count - 1) ? 0 : 1 << 20;
+        if (p < count - 1)
+          for (int i = 0; i < class_size[trial[p + 1]]; i++) begin
+            int value = int'(touch(class_members[c][j], class_members[trial[p + 1]][i])) + cost_from_first[p + 1][i];
+            if (value < cost_after_last[p][j]) cost_after_last[p][j] = value;
+          end
+      end
+      for (int i = 0; i < class_size[c]; i++) begin
+        cost_from_first[p][i] = 1 << 20;
+        for (int j = 0; j < class_size[c]; j++)
+          if ((j != i || class_size[c] == 1) && cost_after_last[p][j] < cost_from_first[p][i])
+            cost_from_first[p][i] = cost_after_last[p][j];
+      end
+    end
+    for (int i = 0; i < class_size[trial[0]]; i++)
+      if (cost_from_first[0][i] < least) least = cost_from_first[0][i];
+    return least;
+  endfunction
 
-    for (int c = 0; c < 4; c++) size[c] = 0;
+  function automatic void visit_order(input bit filled [256]);
+    int present [4];
+    int count = 0;
+    int colours [2] = '{0, 0};
+    bit any_order;
+    int trial [4];
+    int best [4];
+    int least = 1 << 20;
+    int spent = 0;
+    int previous = -1;
+
+    for (int c = 0; c < 4; c++) class_size[c] = 0;
     for (int k = 0; k < 256; k++)
       if (filled[k]) begin
         int c = key_class(k);
-        members[c][size[c]] = k;
-        size[c]++;
+        class_members[c][class_size[c]] = k;
+        class_size[c]++;
       end
     for (int c = 0; c < 4; c++)
-      if (size[c] > 0) begin
-        classes[n] = c;
-        n++;
+      if (class_size[c] > 0) begin
+        present[count] = c;
+        colours[c & 1]++;
+        count++;
       end
     order_length = 0;
-    if (n == 0) return;
+    if (count == 0) return;
 
-    // forward costs
-    for (int i = 0; i < size[classes[0]]; i++) cost[0][i] = 0;
-    for (int p = 1; p < n; p++) begin
-      int from = classes[p - 1];
-      int to = classes[p];
-      for (int t = 0; t < size[to]; t++) begin
-        cost[p][t] = 1 << 20;
-        for (int i = 0; i < size[from]; i++) begin
-          int end_key = members[from][(i + size[from] - 1) % size[from]];
-          int value = cost[p - 1][i] + int'(touch(end_key, members[to][t]));
-          if (value < cost[p][t]) cost[p][t] = value;
+    // only C0 with C2, or C1 with C3, leaves no order of alternating colour
+    any_order = colours[0] > colours[1] + 1 || colours[1] > colours[0] + 1;
+
+    // class orders in ascending sequence of class numbers
+    for (int code = 0; code < count ** count; code++) begin
+      bit valid = 1'b1;
+      int rest = code;
+      int touches;
+      for (int p = 3; p >= 0; p--) begin
+        trial[p] = (p < count) ? present[rest % count] : 0;
+        if (p < count) rest /= count;
+      end
+      for (int p = 0; p < count; p++)
+        for (int q = p + 1; q < count; q++)
+          if (trial[p] == trial[q]) valid = 1'b0;
+      for (int p = 1; p < count && !any_order; p++)
+        if ((trial[p] & 1) == (trial[p - 1] & 1)) valid = 1'b0;
+      if (!valid) continue;
+
+      touches = order_cost(trial, count);
+      if (touches < least) begin
+        least = touches;
+        best = trial;
+      end
+    end
+
+    // lowest first and then highest last sub-field of each pass that keeps the least
+    void'(order_cost(best, count));
+    for (int p = 0; p < count; p++) begin
+      int c = best[p];
+      int first = -1;
+      int last = -1;
+      for (int i = 0; i < class_size[c] && first < 0; i++) begin
+        int step = (p == 0) ? 0 : int'(touch(previous, class_members[c][i]));
+        if (spent + step + cost_from_first[p][i] == least) begin
+          first = i;
+          spent += step;
         end
       end
-    end
+      for (int j = class_size[c] - 1; j >= 0 && last < 0; j--)
+        if ((j != first || class_size[c] == 1) && spent + cost_after_last[p][j] == least) last = j;
 
-    // last start, then the trace back
-    least = 1 << 20;
-    for (int t = 0; t < size[classes[n - 1]]; t++)
-      if (cost[n - 1][t] < least) begin
-        least = cost[n - 1][t];
-        start[n - 1] = t;
-      end
-    for (int p = n - 2; p >= 0; p--) begin
-      int c = classes[p];
-      int next_key = members[classes[p + 1]][start[p + 1]];
-      start[p] = -1;
-      for (int i = 0; i < size[c] && start[p] < 0; i++) begin
-        int end_key = members[c][(i + size[c] - 1) % size[c]];
-        if (cost[p][i] + int'(touch(end_key, next_key)) == cost[p + 1][start[p + 1]]) start[p] = i;
-      end
-    end
-
-    for (int p = 0; p < n; p++)
-      for (int j = 0; j < size[classes[p]]; j++) begin
-        order_keys[order_length] = members[classes[p]][(start[p] + j) % size[classes[p]]];
+      order_keys[order_length] = class_members[c][first];
+      order_length++;
+      for (int i = 0; i < class_size[c]; i++)
+        if (i != first && i != last) begin
+          order_keys[order_length] = class_members[c][i];
+          order_length++;
+        end
+      if (last != first) begin
+        order_keys[order_length] = class_members[c][last];
         order_length++;
       end
+      previous = class_members[c][last];
+    end
   endfunction
 
   // segments of a few sub-fields close together, one or two figures in each, taken in random order
@@ -1192,6 +1242,152 @@ module ssa_tb;
     $display("case %s: %0d figures, %0d words in %0d segments", case_name, figure_count, word_count, segment_count);
   endtask
 
+  // single-segment cases built in the bench, with the sub-fields of the shots as they leave
+  bit capture_on = 1'b0;
+  int captured_keys [256];
+  int captured_length = 0;
+  bit built_field_known;
+  logic [23:0] built_previous;
+
+  always @(posedge clk_core)
+    if (capture_on && monitor_on && shot_valid === 1'b1 && shot_ready === 1'b1 && !is_marker(shot_data)
+        && captured_length < 256
+        && (captured_length == 0 || captured_keys[captured_length - 1] != int'(shot_data[63:56]))) begin
+      captured_keys[captured_length] = int'(shot_data[63:56]);
+      captured_length++;
+    end
+
+  function automatic string sub_fields(input int keys [$]);
+    string text = "";
+    foreach (keys[i]) text = {text, (i == 0) ? "" : " ", $sformatf("(%0d,%0d)", keys[i] & 15, keys[i] >> 4)};
+    return text;
+  endfunction
+
+  function automatic void start_built_case(input string name);
+    case_name = name;
+    figure_count = 0;
+    word_count = 0;
+    setup_count = 0;
+    check_count = 0;
+    built_field_known = 1'b0;
+  endfunction
+
+  // one small figure in the sub-field of each key, in the given order
+  function automatic void add_built_segment(input logic [23:0] field, input int keys [$]);
+    logic [63:0] shots [$];
+    bit filled [256];
+
+    figure_memory[figure_count + 1] = {2'd1, 102'(random_word()), field};
+    figure_count++;
+    foreach (keys[i]) begin
+      logic [63:0] shot = {4'(keys[i] >> 4), 4'(keys[i]), 3'(random_range(0, 4)), 5'(random_range(0, 31)),
+                           12'(random_range(0, 3000)), 12'(random_range(0, 3000)), 12'(random_range(1, 1000)),
+                           12'(random_range(1, 1000))};
+      shots.push_back(shot);
+      figure_memory[figure_count + 1] = {2'd0, shot[55:53], shot[52:48], 4'd0, shot[59:56], shot[47:36],
+                                         4'd0, shot[63:60], shot[35:24], shot[23:12], shot[11:0],
+                                         54'({random_word(), random_word()})};
+      figure_count++;
+    end
+    figure_memory[figure_count + 1] = {2'd2, 126'({random_word(), random_word(), random_word(), random_word()})};
+    figure_count++;
+
+    if (!built_field_known || field != built_previous) begin
+      word_memory[word_count + 1] = marker_word(field);
+      word_count++;
+    end
+    built_field_known = 1'b1;
+    built_previous = field;
+    for (int k = 0; k < 256; k++) filled[k] = 1'b0;
+    foreach (keys[i]) filled[keys[i]] = 1'b1;
+    visit_order(filled);
+    for (int v = 0; v < order_length; v++)
+      foreach (keys[i])
+        if (keys[i] == order_keys[v]) begin
+          word_memory[word_count + 1] = shots[i];
+          word_count++;
+        end
+  endfunction
+
+  task automatic finish_built_case(input int segments);
+    map_segments();
+    if (map_words != word_count || segment_count != segments)
+      stop_run($sformatf("%s: %0d segments and %0d words mapped, %0d and %0d built", case_name, segment_count,
+                         map_words, segments, word_count));
+  endtask
+
+  // one shot in each sub-field of keys, which must leave in the listed order
+  task automatic order_case(input string name, input logic [23:0] field, input int keys [$], input int listed [$]);
+    int reference [$];
+    int sent [$];
+
+    core_reset_between_cases();
+    start_built_case(name);
+    add_built_segment(field, keys);
+    finish_built_case(1);
+    for (int v = 0; v < order_length; v++) reference.push_back(order_keys[v]);
+    if (reference != listed)
+      report_error($sformatf("%s: reference order %s, listed order %s", name, sub_fields(reference), sub_fields(listed)));
+
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    captured_length = 0;
+    capture_on = 1'b1;
+    start_traffic();
+    wait_words(word_count);
+    wait (!driver_busy);
+    settle();
+    capture_on = 1'b0;
+    for (int v = 0; v < captured_length; v++) sent.push_back(captured_keys[v]);
+    if (sent != listed) report_error($sformatf("%s: sent %s, expected %s", name, sub_fields(sent), sub_fields(listed)));
+    $display("%s: sent %s", name, sub_fields(sent));
+  endtask
+
+  // shot_ready stays low for hold cycles in which the word with index last is offered
+  task automatic hold_last_word(input int last, input int hold);
+    int offered = 0;
+    wait (next_word == last);
+    if (hold == 0) return;
+    ready_held = 1'b1;
+    while (offered < hold) begin
+      @(posedge clk_core);
+      if (shot_valid === 1'b1) offered++;
+    end
+    ready_held = 1'b0;
+  endtask
+
+  // a segment whose last word waits at the shot port, then an empty segment of the same field, which sends nothing
+  task automatic segments_out_trial(input int hold, input int shots);
+    int keys [$];
+    int key = random_range(0, 255);
+    logic [31:0] segments_before;
+    logic [31:0] segments_after;
+
+    core_reset_between_cases();
+    for (int i = 0; i < shots; i++) keys.push_back(key);
+    start_built_case($sformatf("segments_out hold %0d", hold));
+    add_built_segment(24'h003003, keys);
+    keys.delete();
+    add_built_segment(24'h003003, keys);
+    finish_built_case(2);
+
+    reg_read(ADDRESS_SEGMENTS_OUT, segments_before);
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    start_traffic();
+    fork
+      hold_last_word(word_count - 1, hold);
+      wait_words(word_count);
+    join
+    wait (!driver_busy);
+    repeat (PAUSE_LIMIT) @(posedge clk_core);
+    reg_read(ADDRESS_SEGMENTS_OUT, segments_after);
+    if (segments_after - segments_before != 32'd2)
+      report_error($sformatf("%s: SEGMENTS_OUT went from %0d to %0d over a segment of %0d shots and an empty one",
+                             case_name, segments_before, segments_after, shots));
+    else $display("%s: SEGMENTS_OUT %0d to %0d, %0d shots", case_name, segments_before, segments_after, shots);
+  endtask
+
   task automatic test_directed();
     run_case("r1_equal_keys", READY_ALWAYS, 100, 0, 1'b0);
     check_back_to_back();
@@ -1223,6 +1419,20 @@ module ssa_tb;
     wait (!driver_busy);
     settle();
     expect_register(ADDRESS_SEGMENTS_OUT, 32'(SPARSE_SEGMENTS), "after the sparse order case");
+
+    order_case("order case 1", 24'h000000, '{8'h03, 8'h13, 8'h21, 8'h22, 8'h23, 8'h30},
+               '{8'h22, 8'h03, 8'h23, 8'h21, 8'h13, 8'h30});
+    order_case("order case 2", 24'(random_word()), '{8'h00, 8'h25, 8'h31, 8'h32}, '{8'h31, 8'h25, 8'h00, 8'h32});
+    // a dense cluster whose unavoidable touches leave the third pass one start of least cost,
+    // and C0 with C2 only, where four of six C0 sub-fields touch the one C2 sub-field
+    order_case("order case 3", 24'(random_word()), '{8'h85, 8'h86, 8'h95, 8'h96, 8'h97},
+               '{8'h86, 8'h85, 8'h97, 8'h95, 8'h96});
+    order_case("order case 4", 24'(random_word()), '{8'h00, 8'h44, 8'h46, 8'h55, 8'h64, 8'h66, 8'h80},
+               '{8'h00, 8'h44, 8'h46, 8'h64, 8'h66, 8'h80, 8'h55});
+
+    segments_out_trial(8, 1);
+    segments_out_trial(8, 300);
+    for (int hold = 0; hold < 16; hold++) segments_out_trial(hold, random_range(1, 300));
   endtask
 
   // weight write during a segment: its table is the one of the old or of the new weights

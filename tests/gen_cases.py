@@ -1,5 +1,6 @@
 # generates the folders of tests/cases from the reference model in model/ssa_model.py
 import argparse
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -170,6 +171,19 @@ def random_field(rng):
 
 
 # cases
+
+
+# The stimulus of the r8_order case was drawn with the best rotation of each class in the
+# order C0 to C3. The draw keeps that criterion so that the figures stay the same.
+def rotation_order(keys):
+    passes = ssa.class_passes(keys)
+    best = None
+    for starts in itertools.product(*(range(len(p)) for p in passes)):
+        order = [key for p, s in zip(passes, starts) for key in p[s:] + p[:s]]
+        if best is None or ssa.touching_pairs(order) < ssa.touching_pairs(best):
+            best = order
+    return best
+
 
 def case_workload():
     case = Case("workload", 1)
@@ -373,7 +387,7 @@ def case_r8_order():
         keys = sorted({key_of(rng.randrange(area), rng.randrange(area))
                        for _ in range(rng.randint(4, 12))})
         naive = [key for keys_of_class in ssa.class_passes(keys) for key in keys_of_class]
-        order = ssa.interleave_order(keys)
+        order = rotation_order(keys)
         if ssa.touching_pairs(naive) > ssa.touching_pairs(order):
             directory_segment([position(key) for key in keys])
             found += 1

@@ -1,3 +1,4 @@
+diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -1,4 +1,5 @@
@@ -5,9 +6,9 @@
 +# generates the folders of tests/cases, or with --set m1 those of tests/cases_m1, from the reference
 +# model in model/ssa_model.py
  import argparse
+ import itertools
  import random
- import sys
-@@ -14,13 +15,15 @@
+@@ -15,13 +16,15 @@
  
  
  class Case:
@@ -24,7 +25,7 @@
  
      def write(self, address, value):
          assert not self.figures
-@@ -383,8 +386,8 @@
+@@ -397,8 +400,8 @@
      return case
  
  
@@ -35,7 +36,7 @@
      rng = case.rng
  
      for dose in range(32):
-@@ -399,7 +402,7 @@
+@@ -413,7 +416,7 @@
      case.write(ssa.COUNT_LIMIT, 0x0000_F009)
      for address in (ssa.ID, ssa.STATUS, ssa.SEGMENTS_IN, ssa.SHOTS_OUT, 0x01C, 0x040, 0x180,
                      0x3FC, 0x400, 0x800, 0xFFFC, ssa.FORMAT_ERRORS, ssa.COUNT_OVER):
@@ -44,7 +45,7 @@
  
      keys = rng.sample(range(256), 60)
      fields = [random_field(rng) for _ in range(2)]
-@@ -423,6 +426,58 @@
+@@ -437,6 +440,58 @@
           case_r8_order, case_registers]
  
  
@@ -103,7 +104,7 @@
  # output files
  
  def hex_lines(count, rows):
-@@ -430,17 +485,19 @@
+@@ -444,17 +499,19 @@
  
  
  def render(case):
@@ -128,7 +129,7 @@
      reads += case.extra_reads
      checks = [(address, model.read_register(address)) for address in reads]
  
-@@ -466,13 +523,17 @@
+@@ -480,13 +537,17 @@
  
  def main():
      parser = argparse.ArgumentParser()

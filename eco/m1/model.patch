@@ -1,4 +1,4 @@
-diff -ruN -x __pycache__ a/model/ssa_model.py b/model/ssa_model.py
+diff -ruN a/model/ssa_model.py b/model/ssa_model.py
 --- a/model/ssa_model.py
 +++ b/model/ssa_model.py
 @@ -30,6 +30,7 @@
@@ -23,7 +23,7 @@ diff -ruN -x __pycache__ a/model/ssa_model.py b/model/ssa_model.py
  TOTALS = (SEGMENTS_IN, SEGMENTS_OUT, SHOTS_OUT)
  EVENT_COUNTERS = (OVERFLOW_SEGMENTS, DROPPED_SHOTS, TRIANGLE_ERRORS, CLIPPED_PIECES,
                    FORMAT_ERRORS, SATURATED_SUBFIELDS, CHARGE_OVER, COUNT_OVER)
-@@ -280,6 +288,7 @@
+@@ -323,6 +331,7 @@
      order: list = field(default_factory=list)
      marker: bool = False
      words: list = field(default_factory=list)
@@ -31,7 +31,7 @@ diff -ruN -x __pycache__ a/model/ssa_model.py b/model/ssa_model.py
  
      @property
      def field_index(self):
-@@ -291,10 +300,22 @@
+@@ -334,10 +343,22 @@
  
  
  class Ssa:
@@ -55,7 +55,7 @@ diff -ruN -x __pycache__ a/model/ssa_model.py b/model/ssa_model.py
          self.output = []
          self.segments = []
          self.reset_core()
-@@ -308,6 +329,15 @@
+@@ -351,6 +372,15 @@
          self.open_segment = None
          self.previous_field = None
          self.subfield_view = {}
@@ -71,7 +71,7 @@ diff -ruN -x __pycache__ a/model/ssa_model.py b/model/ssa_model.py
  
      def count(self, address, amount=1):
          self.counters[address] = min(COUNTER_MAX, self.counters[address] + amount)
-@@ -328,14 +358,21 @@
+@@ -371,14 +401,21 @@
              self.counters[address] = 0
          elif DOSE_WEIGHT <= address < DOSE_WEIGHT + 128:
              self.weights[(address - DOSE_WEIGHT) >> 2] = value & 0xFF
@@ -94,7 +94,7 @@ diff -ruN -x __pycache__ a/model/ssa_model.py b/model/ssa_model.py
          if address == CHARGE_LIMIT:
              return self.charge_limit
          if address == COUNT_LIMIT:
-@@ -409,7 +446,23 @@
+@@ -452,7 +489,23 @@
          segment.queue = sorted(segment.shots, key=lambda shot: shot.key)
          for index, shot in enumerate(segment.queue):
              segment.directory.setdefault(shot.key, index)
@@ -118,7 +118,7 @@ diff -ruN -x __pycache__ a/model/ssa_model.py b/model/ssa_model.py
          # working set taken at the start of the last pass
          weights = list(self.weights)
          charge_limit = self.charge_limit
-@@ -440,9 +493,11 @@
+@@ -483,9 +536,11 @@
              by_key.setdefault(shot.key, []).append(shot.word)
          for key in segment.order:
              segment.words.extend(by_key[key])
@@ -131,10 +131,10 @@ diff -ruN -x __pycache__ a/model/ssa_model.py b/model/ssa_model.py
          self.add_total(SEGMENTS_OUT)
 -        self.segments.append(segment)
  
-diff -ruN -x __pycache__ a/model/test_ssa_model.py b/model/test_ssa_model.py
+diff -ruN a/model/test_ssa_model.py b/model/test_ssa_model.py
 --- a/model/test_ssa_model.py
 +++ b/model/test_ssa_model.py
-@@ -290,3 +290,92 @@
+@@ -322,3 +322,92 @@
      model.push_figure(end_word())
      assert model.read_register(ssa.FORMAT_ERRORS) == 1
      assert len(model.output_words()) == 2

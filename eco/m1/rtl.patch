@@ -9,7 +9,7 @@ diff -ruN a/rtl/interleaver.sv b/rtl/interleaver.sv
  
    output logic         table_read,
    output logic [7:0]   table_key,
-@@ -91,7 +92,8 @@
+@@ -94,7 +95,8 @@
    logic        credit_ok;
    logic        read_inflight;
  

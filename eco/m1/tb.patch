@@ -13,7 +13,7 @@
  
    localparam real CYCLES_PER_SHOT_LIMIT = 5.0;
 +  // the output hold costs no cycle with HOLD_OUTPUT at 0, so the workload takes the cycles of the base revision
-+  localparam longint BASE_WORKLOAD_CYCLES = 42100;
++  localparam longint BASE_WORKLOAD_CYCLES = 41761;
    localparam int PAUSE_LIMIT = 3000;
    // with shot_ready high one cycle in eight a pause is seen rounded up to the next ready cycle
    localparam int PAUSE_SAMPLING = 7;
@@ -133,7 +133,7 @@
    endtask
  
    task automatic test_random();
-@@ -1089,7 +1117,7 @@
+@@ -1139,7 +1167,7 @@
    endfunction
  
    task automatic build_sparse_case();
@@ -142,7 +142,7 @@
      logic [23:0] field = 24'(random_word());
      bit field_known = 1'b0;
      logic [23:0] previous = '0;
-@@ -1107,8 +1135,9 @@
+@@ -1157,8 +1185,9 @@
        int keys [12];
        int key_count = 0;
  
@@ -154,7 +154,7 @@
          for (int i = 0; i < 4 && fixed[s][i] >= 0; i++) begin
            keys[i] = fixed[s][i];
            key_count++;
-@@ -1358,7 +1387,7 @@
+@@ -1568,7 +1597,7 @@
      for (int c = 0; c < 8; c++) expect_register(16'(ADDRESS_COUNTERS + 4 * c), 32'd0, "after reset");
      for (int d = 0; d < 32; d++) expect_register(16'(ADDRESS_DOSE_WEIGHT + 4 * d), WEIGHT_RESET, "after reset");
      for (int k = 0; k < 256; k += 51) expect_register(16'(ADDRESS_SUBFIELD + 4 * k), 32'd0, "after reset");
@@ -163,7 +163,7 @@
      expect_register(16'h040, 32'd0, "unmapped");
      expect_register(16'h0FC, 32'd0, "unmapped");
      expect_register(16'h180, 32'd0, "unmapped");
-@@ -1409,9 +1438,11 @@
+@@ -1619,9 +1648,11 @@
        expect_register(address, prior, "after a write to a read-only total");
      end
  
@@ -176,7 +176,7 @@
        weights_now[d] = value[7:0];
      end
      for (int k = 0; k < 256; k++) view_table[k] = 32'd0;
-@@ -1718,6 +1749,611 @@
+@@ -1928,6 +1959,611 @@
      $display("FIGURE discarded_acks %0d", discarded_acks);
    endtask
  
@@ -788,7 +788,7 @@
    initial begin
      read_options();
      reset_weights();
-@@ -1749,7 +2385,7 @@
+@@ -1959,7 +2595,7 @@
        "reset_core": test_reset(1'b1, 1'b0);
        "reset_reg": test_reset(1'b0, 1'b1);
        "reset_both": test_reset(1'b1, 1'b1);

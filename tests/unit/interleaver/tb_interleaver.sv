@@ -16,14 +16,15 @@ module tb_interleaver;
   localparam int CHECK_DIR      = 12;
   localparam int CHECK_TIMEOUT  = 13;
   localparam int CHECK_COVERAGE = 14;
-  localparam int CHECKS         = 15;
+  localparam int CHECK_BRUTE    = 15;
+  localparam int CHECKS         = 16;
 
-  localparam int ORDER_CYCLE_LIMIT = 600;
+  localparam int ORDER_CYCLE_LIMIT = 260;
   localparam int BRUTE_LIMIT = 100000;
 
   string check_name [CHECKS] = '{"order", "data", "marker", "minimum", "directed", "hold",
                                   "event", "done", "busy", "cycles", "rate", "port",
-                                  "directory", "timeout", "coverage"};
+                                  "directory", "timeout", "coverage", "brute"};
   int errors [CHECKS];
 
   function automatic void fail(input int check, input string text);
@@ -169,41 +170,98 @@ module tb_interleaver;
   // records per sub-field of the next segment
   int counts [256];
 
-  // reference order by the exact rule, and the brute-force minimum
-  int pass_list [4][64];
-  int pass_size [4];
+  // reference order by the exact rule, and the brute-force order
+  int class_list [4][64];
+  int class_size [4];
+  int present [4];
   int passes;
-  int cost [4][64];
-  int chosen [4];
+  int order_class [4];
+  int from_first [4][64];
+  int after_last [4][64];
   int model_order [256];
   int model_length;
   int model_touches;
+  int brute_order [256];
   int brute_touches;
+  int candidate [256];
+  int candidate_length;
 
   // how often the rule had to do something other than the obvious
-  int cover_raised_start = 0;
-  int cover_stage_rise = 0;
+  int cover_order_moved = 0;
+  int cover_first_raised = 0;
+  int cover_last_lowered = 0;
   int cover_touching = 0;
-  int cover_late_start = 0;
+  int cover_same_colour = 0;
 
-  function automatic int pass_pred(input int k, input int position);
-    return pass_list[k][(position + pass_size[k] - 1) % pass_size[k]];
+  // least touches of the class order in order_class, with the least for each first and last sub-field of a pass
+  function automatic int order_cost();
+    int c;
+    int value;
+    int least;
+    for (int k = passes - 1; k >= 0; k--) begin
+      c = order_class[k];
+      for (int j = 0; j < class_size[c]; j++) begin
+        if (k == passes - 1) begin
+          after_last[k][j] = 0;
+        end else begin
+          after_last[k][j] = 1000;
+          for (int i = 0; i < class_size[order_class[k + 1]]; i++) begin
+            value = int'(touches(class_list[c][j], class_list[order_class[k + 1]][i])) + from_first[k + 1][i];
+            if (value < after_last[k][j]) after_last[k][j] = value;
+          end
+        end
+      end
+      for (int i = 0; i < class_size[c]; i++) begin
+        from_first[k][i] = 1000;
+        for (int j = 0; j < class_size[c]; j++) begin
+          if ((j != i || class_size[c] == 1) && after_last[k][j] < from_first[k][i]) from_first[k][i] = after_last[k][j];
+        end
+      end
+    end
+    least = 1000;
+    for (int i = 0; i < class_size[order_class[0]]; i++) begin
+      if (from_first[0][i] < least) least = from_first[0][i];
+    end
+    return least;
+  endfunction
+
+  function automatic void write_key(input int key, input bit brute);
+    if (brute) begin
+      candidate[candidate_length] = key;
+      candidate_length++;
+    end else begin
+      model_order[model_length] = key;
+      model_length++;
+    end
+  endfunction
+
+  // the pass of class c from its member first to its member last, the rest ascending between them
+  function automatic void write_pass(input int c, input int first, input int last, input bit brute);
+    write_key(class_list[c][first], brute);
+    for (int i = 0; i < class_size[c]; i++) begin
+      if (i != first && i != last) write_key(class_list[c][i], brute);
+    end
+    if (last != first) write_key(class_list[c][last], brute);
   endfunction
 
   function automatic void compute_model();
-    int class_list [4][64];
-    int class_size [4];
-    int best;
-    int target;
+    int colours [2];
+    bit any_order;
+    bit valid;
+    bit moved;
+    int code;
     int value;
-    int product;
-    int digit [4];
-    int total;
-    int carry;
-    int minimum_before;
+    int least;
+    int best [4];
+    int spent;
+    int step;
+    int first;
+    int last;
+    int previous;
+    int c;
 
-    minimum_before = 0;
-    for (int c = 0; c < 4; c++) class_size[c] = 0;
+    for (int k = 0; k < 2; k++) colours[k] = 0;
+    for (int k = 0; k < 4; k++) class_size[k] = 0;
     for (int key = 0; key < 256; key++) begin
       if (counts[key] > 0) begin
         class_list[key_class(key)][class_size[key_class(key)]] = key;
@@ -211,10 +269,10 @@ module tb_interleaver;
       end
     end
     passes = 0;
-    for (int c = 0; c < 4; c++) begin
-      if (class_size[c] > 0) begin
-        pass_size[passes] = class_size[c];
-        for (int j = 0; j < class_size[c]; j++) pass_list[passes][j] = class_list[c][j];
+    for (int k = 0; k < 4; k++) begin
+      if (class_size[k] > 0) begin
+        present[passes] = k;
+        colours[k % 2]++;
         passes++;
       end
     end
@@ -223,69 +281,170 @@ module tb_interleaver;
     brute_touches = -1;
     if (passes == 0) return;
 
-    // forward cost
-    for (int j = 0; j < pass_size[0]; j++) cost[0][j] = 0;
-    for (int k = 1; k < passes; k++) begin
-      for (int t = 0; t < pass_size[k]; t++) begin
-        best = 1000;
-        for (int s = 0; s < pass_size[k - 1]; s++) begin
-          value = cost[k - 1][s] + int'(touches(pass_pred(k - 1, s), pass_list[k][t]));
-          if (value < best) best = value;
+    // permitted class orders, ascending as sequences of class numbers
+    any_order = colours[0] > colours[1] + 1 || colours[1] > colours[0] + 1;
+    if (any_order && passes > 1) cover_same_colour++;
+    least = 1000;
+    moved = 1'b0;
+    for (int n = 0; n < passes ** passes; n++) begin
+      code = n;
+      for (int k = passes - 1; k >= 0; k--) begin
+        order_class[k] = present[code % passes];
+        code = code / passes;
+      end
+      valid = 1'b1;
+      for (int k = 0; k < passes; k++) begin
+        for (int j = k + 1; j < passes; j++) if (order_class[j] == order_class[k]) valid = 1'b0;
+        if (k > 0 && !any_order && order_class[k] % 2 == order_class[k - 1] % 2) valid = 1'b0;
+      end
+      if (valid) begin
+        value = order_cost();
+        if (value < least) begin
+          if (least < 1000) moved = 1'b1;
+          least = value;
+          for (int k = 0; k < passes; k++) best[k] = order_class[k];
         end
-        cost[k][t] = best;
+      end
+    end
+    model_touches = least;
+    if (moved) cover_order_moved++;
+    if (least > 0) cover_touching++;
+
+    // lowest first, then highest last sub-field of each pass that keeps the least
+    for (int k = 0; k < passes; k++) order_class[k] = best[k];
+    void'(order_cost());
+    spent = 0;
+    previous = -1;
+    for (int k = 0; k < passes; k++) begin
+      c = order_class[k];
+      first = -1;
+      last = -1;
+      for (int i = 0; i < class_size[c] && first < 0; i++) begin
+        step = (k == 0) ? 0 : int'(touches(previous, class_list[c][i]));
+        if (spent + step + from_first[k][i] == least) begin
+          first = i;
+          spent += step;
+        end
+      end
+      for (int j = class_size[c] - 1; j >= 0 && last < 0; j--) begin
+        if ((j != first || class_size[c] == 1) && spent + after_last[k][j] == least) last = j;
+      end
+      if (first > 0) cover_first_raised++;
+      if (class_size[c] > 1 && last != ((first == class_size[c] - 1) ? class_size[c] - 2 : class_size[c] - 1)) begin
+        cover_last_lowered++;
+      end
+      write_pass(c, first, last, 1'b0);
+      previous = class_list[c][last];
+    end
+
+    compute_brute();
+  endfunction
+
+  // every permitted class order and every first and last sub-field of each pass, when there are few
+  function automatic void compute_brute();
+    int order_list [24][4];
+    bit alternates [24];
+    int orders;
+    int place [4];
+    bit used [4];
+    bit any_alternating;
+    bit valid;
+    int choices [4];
+    int product;
+    int total;
+    int digit [4];
+    int first;
+    int last;
+    int best;
+    int compare;
+    int carry;
+
+    // orders of the four classes with the empty ones last and ascending
+    orders = 0;
+    any_alternating = 1'b0;
+    for (int n = 0; n < 256; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        place[k] = (n >> (6 - 2 * k)) % 4;
+        used[k] = 1'b0;
+      end
+      valid = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (used[place[k]]) valid = 1'b0;
+        used[place[k]] = 1'b1;
+        if (k < passes && class_size[place[k]] == 0) valid = 1'b0;
+        if (k > passes && place[k] < place[k - 1]) valid = 1'b0;
+      end
+      if (valid) begin
+        alternates[orders] = 1'b1;
+        for (int k = 1; k < passes; k++) begin
+          if (place[k] % 2 == place[k - 1] % 2) alternates[orders] = 1'b0;
+        end
+        if (alternates[orders]) any_alternating = 1'b1;
+        for (int k = 0; k < 4; k++) order_list[orders][k] = place[k];
+        orders++;
       end
     end
 
-    // backward trace
-    best = 1000;
-    for (int t = 0; t < pass_size[passes - 1]; t++) begin
-      if (cost[passes - 1][t] < best) begin
-        best = cost[passes - 1][t];
-        chosen[passes - 1] = t;
-      end
-    end
-    model_touches = best;
-    for (int k = passes - 2; k >= 0; k--) begin
-      target = cost[k + 1][chosen[k + 1]];
-      chosen[k] = -1;
-      for (int s = 0; s < pass_size[k]; s++) begin
-        value = cost[k][s] + int'(touches(pass_pred(k, s), pass_list[k + 1][chosen[k + 1]]));
-        if (chosen[k] < 0 && value == target) chosen[k] = s;
-      end
-    end
-    for (int k = 0; k < passes; k++) begin
-      best = 1000;
-      for (int j = 0; j < pass_size[k]; j++) if (cost[k][j] < best) best = cost[k][j];
-      if (cost[k][chosen[k]] > best) cover_raised_start++;
-      if (k > 0 && best > minimum_before) cover_stage_rise++;
-      if (chosen[k] != 0) cover_late_start++;
-      minimum_before = best;
-    end
-    if (model_touches > 0) cover_touching++;
-    for (int k = 0; k < passes; k++) begin
-      for (int j = 0; j < pass_size[k]; j++) begin
-        model_order[model_length] = pass_list[k][(chosen[k] + j) % pass_size[k]];
-        model_length++;
-      end
-    end
-
-    // every combination of starts, when there are few
-    product = 1;
-    for (int k = 0; k < passes; k++) product = product * pass_size[k];
-    if (product <= BRUTE_LIMIT) begin
-      for (int k = 0; k < 4; k++) digit[k] = 0;
-      brute_touches = 1000;
-      for (int n = 0; n < product; n++) begin
-        total = 0;
-        for (int k = 0; k + 1 < passes; k++) begin
-          total += int'(touches(pass_pred(k, digit[k]), pass_list[k + 1][digit[k + 1]]));
-        end
-        if (total < brute_touches) brute_touches = total;
-        carry = 1;
+    product = 0;
+    for (int s = 0; s < orders; s++) begin
+      if (alternates[s] || !any_alternating) begin
+        total = 1;
         for (int k = 0; k < passes; k++) begin
-          if (carry == 1) begin
+          choices[k] = class_size[order_list[s][k]] * (class_size[order_list[s][k]] - 1);
+          if (choices[k] == 0) choices[k] = 1;
+          total = total * choices[k];
+          if (total > BRUTE_LIMIT) total = BRUTE_LIMIT + 1;
+        end
+        product += total;
+      end
+    end
+    if (product > BRUTE_LIMIT) return;
+
+    brute_touches = 1000;
+    best = -1;
+    for (int s = 0; s < orders; s++) begin
+      if (alternates[s] || !any_alternating) begin
+        for (int k = 0; k < passes; k++) begin
+          choices[k] = class_size[order_list[s][k]] * (class_size[order_list[s][k]] - 1);
+          if (choices[k] == 0) choices[k] = 1;
+          digit[k] = 0;
+        end
+        carry = 0;
+        while (carry == 0) begin
+          candidate_length = 0;
+          for (int k = 0; k < passes; k++) begin
+            first = 0;
+            last = 0;
+            if (choices[k] > 1) begin
+              first = digit[k] / (class_size[order_list[s][k]] - 1);
+              last = digit[k] % (class_size[order_list[s][k]] - 1);
+              if (last >= first) last++;
+            end
+            write_pass(order_list[s][k], first, last, 1'b1);
+          end
+          total = 0;
+          for (int j = 0; j + 1 < candidate_length; j++) total += int'(touches(candidate[j], candidate[j + 1]));
+
+          // touches, then class order, then keys
+          compare = 0;
+          if (best < 0 || total < brute_touches) compare = -1;
+          else if (total > brute_touches) compare = 1;
+          for (int k = 0; k < passes && compare == 0; k++) begin
+            if (order_list[s][k] != order_list[best][k]) compare = (order_list[s][k] < order_list[best][k]) ? -1 : 1;
+          end
+          for (int j = 0; j < candidate_length && compare == 0; j++) begin
+            if (candidate[j] != brute_order[j]) compare = (candidate[j] < brute_order[j]) ? -1 : 1;
+          end
+          if (compare < 0) begin
+            brute_touches = total;
+            best = s;
+            for (int j = 0; j < candidate_length; j++) brute_order[j] = candidate[j];
+          end
+
+          carry = 1;
+          for (int k = 0; k < passes && carry == 1; k++) begin
             digit[k]++;
-            if (digit[k] == pass_size[k]) digit[k] = 0;
+            if (digit[k] == choices[k]) digit[k] = 0;
             else carry = 0;
           end
         end
@@ -496,9 +655,10 @@ module tb_interleaver;
     $display("longest order computation %0d cycles (out_start to first table read)", max_order_cycles);
     $display("most idle cycles in a full-rate segment %0d, at most %0d per sub-field change",
              max_idle, max_idle_changes);
-    $display("rule coverage: start above stage minimum %0d, stage minimum rises %0d, touching segments %0d, start not first %0d",
-             cover_raised_start, cover_stage_rise, cover_touching, cover_late_start);
-    if (cover_raised_start == 0 || cover_stage_rise == 0 || cover_touching == 0 || cover_late_start == 0) begin
+    $display("rule coverage: later class order %0d, first not lowest %0d, last not highest %0d, touching segments %0d, one colour %0d",
+             cover_order_moved, cover_first_raised, cover_last_lowered, cover_touching, cover_same_colour);
+    if (cover_order_moved == 0 || cover_first_raised == 0 || cover_last_lowered == 0 || cover_touching == 0 ||
+        cover_same_colour == 0) begin
       fail(CHECK_COVERAGE, "a branch of the order rule was never exercised");
     end
     for (int c = 0; c < CHECKS; c++) begin
@@ -603,6 +763,15 @@ module tb_interleaver;
     if (brute_touches >= 0 && model_touches != brute_touches) begin
       fail(CHECK_MINIMUM, "reference rule misses the brute-force minimum");
     end
+    if (brute_touches >= 0) begin
+      for (int j = 0; j < model_length; j++) begin
+        if (brute_order[j] != model_order[j]) begin
+          fail(CHECK_BRUTE, $sformatf("segment %0d: reference order differs from the brute-force order at sub-field %0d, key %02h against %02h",
+                                      segment_id, j, model_order[j], brute_order[j]));
+          break;
+        end
+      end
+    end
     if (marker) begin
       record = {8'h00, 3'd7, 5'd0, field, 24'd0};
       expected.push_back({8'(segment_id), total == 0, 1'b1, record});
@@ -692,7 +861,7 @@ module tb_interleaver;
     port_open = 1'b1;
     wait_cycles(2);
 
-    // R8: (4,4) then (1,0), (3,0), (3,1); only the start at (3,0) avoids every touch
+    // R8: (4,4) then (1,0), (3,0), (3,1); in class order C0, C1, C2 only the start at (3,0) avoids every touch
     clear_counts();
     counts[16 * 4 + 4] = 3;
     counts[1] = 2;
@@ -708,6 +877,15 @@ module tb_interleaver;
     counts[5] = 3;
     directed = '{4, 0, 5};
     run_segment(1'b0, 24'h0);
+
+    // (0,0), (5,2), (1,3), (2,3): C2, C1, C0, C3 is the first class order without a touch
+    clear_counts();
+    counts[0] = 2;
+    counts[16 * 2 + 5] = 1;
+    counts[16 * 3 + 1] = 1;
+    counts[16 * 3 + 2] = 3;
+    directed = '{16 * 3 + 1, 16 * 2 + 5, 0, 16 * 3 + 2};
+    run_segment(1'b1, 24'h005005);
 
     // empty segments, with and without a marker
     clear_counts();

@@ -138,7 +138,7 @@ revisions. Each check has a test that shows it failing on a bad input.
   (a merge-tree arbiter, a weight write, the core-seen reset synchronizer, the order engine).
   Checks in the revision's testbench patch now catch all four (30 of 30, 20 of 20), and the
   default draw still passes. The locked testbench of the base revisions does not have these
-  checks. The workload check in the patch expects exactly the base's 42,100 cycles, a figure of
+  checks. The workload check in the patch expects exactly the base's 41,761 cycles, a figure of
   the base RTL rather than a limit of the specification. Gate-level simulation ran with the new
   checks in signoff run SM1 (24 of 24).
 - The hold buffers' switching power of release 1.1 was not recovered (release 1.1 record), and
