@@ -1,4 +1,5 @@
 source eco/common.tcl
+source eco/unwired.tcl
 report_state "extracted timing before round 3"
 
 # slew, capacitance and fanout
@@ -34,4 +35,5 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_state "after electrical and hold repair, changed nets without parasitics"
 
 route_changes $before eco_3
+route_unwired eco_3
 write_db $::env(ECO_DB_OUT)

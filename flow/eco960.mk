@@ -63,10 +63,10 @@ $(ECO960_DIR)/eco_0.odb: $(ECO960_DIR)/eco_0.spef
 $(ECO960_STAMPS)/eco_1: eco/round1.tcl $(ECO960_ROUND_INPUTS) $(ECO960_DIR)/eco_0.spef FORCE
 	$(call eco960_stamp,$(ECO960_FROZEN))
 
-$(ECO960_STAMPS)/eco_2: eco/round2.tcl $(ECO960_ROUND_INPUTS) $(ECO960_DIR)/eco_1.odb $(ECO960_DIR)/eco_1.spef FORCE
+$(ECO960_STAMPS)/eco_2: eco/round2.tcl eco/unwired.tcl $(ECO960_ROUND_INPUTS) $(ECO960_DIR)/eco_1.odb $(ECO960_DIR)/eco_1.spef FORCE
 	$(call eco960_stamp)
 
-$(ECO960_STAMPS)/eco_3: eco/round3.tcl $(ECO960_ROUND_INPUTS) $(ECO960_DIR)/eco_2.odb $(ECO960_DIR)/eco_2.spef FORCE
+$(ECO960_STAMPS)/eco_3: eco/round3.tcl eco/unwired.tcl $(ECO960_ROUND_INPUTS) $(ECO960_DIR)/eco_2.odb $(ECO960_DIR)/eco_2.spef FORCE
 	$(call eco960_stamp)
 
 $(ECO960_DIR)/eco_1.odb: $(ECO960_STAMPS)/eco_1

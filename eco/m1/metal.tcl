@@ -513,18 +513,135 @@ proc buffer_loads {net loads kind role} {
 }
 
 # anchors
-# Flops and synthesized gates keep their names from the netlist. Repair buffers do not, so
-# every connection is traced through them and its function checked.
+# Flops keep their names from the netlist, and the gates that the change taps or cuts are found
+# from them: the drivers of the two D pins, the gates that read out_start, and the two register
+# decodes among the gates a few levels after the address and strobe flops, by their function.
+# Repair buffers do not keep names either, so every connection is traced through them and its
+# function checked.
 set out_start [find_instance {u_segment_control.out_start$_SDFF_PP0_}]
 set held_low [find_instance {u_reg_file.held_low[0]$_SDFF_PN0_}]
 set write_data [find_instance {u_reg_bridge.access_wdata[0]$_DFF_P_}]
 set reset_flop [find_instance {u_core_reset.tail$_DFF_P_}]
-set accept_gate [find_instance _49107_]
-set merge_accept_gate [find_instance _89007_]
-set write_decode [find_instance _83936_]
-set slot_decode [find_instance _90509_]
-set finish_gate [find_instance _87416_]
-set low_word_gate [find_instance _58718_]
+set finish_gate [source_gate [pin $out_start D]]
+set low_word_gate [source_gate [pin $held_low D]]
+
+proc register_name {inst} {
+  regsub {\$_[A-Za-z0-9_]+$} [string map {\\ {} [ _ ] {}} [$inst getName]] {} register
+  return $register
+}
+
+# logic gates within a few levels after a set of flops
+proc gates_after {flops levels} {
+  set nets {}
+  foreach flop $flops {
+    foreach iterm [$flop getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set gates [dict create]
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match spare_* [$inst getName]]
+            || [[$inst getMaster] isSequential] || [dict exists $gates [$inst getName]]} {
+          continue
+        }
+        dict set gates [$inst getName] $inst
+        set output [output_pin $inst]
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -index 0 -stride 2 [dict get $gates]]
+}
+
+# the gate whose output has the given function of exactly these registers; buffers and
+# inverters are skipped, since the function is checked at a gate's own output
+proc find_gate {label candidates registers expected} {
+  set found {}
+  foreach {name inst} $candidates {
+    if {[is_buffer $inst] || [is_inverter $inst]} {
+      continue
+    }
+    if {![catch {check_function $label [[output_pin $inst] getNet] $registers $expected}]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal change: [llength $found] gates make the $label"
+  }
+  return [lindex $found 0]
+}
+
+set decode_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]
+      && [regexp {^u_reg_bridge\.access_(addr|valid|we)} [register_name $inst]]} {
+    lappend decode_flops $inst
+  }
+}
+set decode_gates [gates_after $decode_flops 4]
+set address_bits {}
+foreach bit {2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  lappend address_bits u_reg_bridge.access_addr_$bit
+}
+set write_function {
+  !($q(u_reg_bridge.access_valid) && $q(u_reg_bridge.access_we)
+    && !($q(u_reg_bridge.access_addr_6) || $q(u_reg_bridge.access_addr_7) || $q(u_reg_bridge.access_addr_8)
+      || $q(u_reg_bridge.access_addr_9) || $q(u_reg_bridge.access_addr_10) || $q(u_reg_bridge.access_addr_11)
+      || $q(u_reg_bridge.access_addr_12) || $q(u_reg_bridge.access_addr_13) || $q(u_reg_bridge.access_addr_14)
+      || $q(u_reg_bridge.access_addr_15)))
+}
+set slot_function {
+  !(!$q(u_reg_bridge.access_addr_5) && $q(u_reg_bridge.access_addr_4) && $q(u_reg_bridge.access_addr_3)
+    && $q(u_reg_bridge.access_addr_2))
+}
+set write_registers [concat u_reg_bridge.access_valid u_reg_bridge.access_we [lrange $address_bits 4 end]]
+set write_decode [find_gate "write strobe of the low page, active low" $decode_gates $write_registers $write_function]
+set slot_decode [find_gate "slot 7 decode, active low" $decode_gates [lrange $address_bits 0 3] $slot_function]
+
+# the gates that read out_start: the interleaver's accept, through an inverter, and the merge side's
+set offer_gates {}
+dict for {name entry} [polarity_tree [[pin $out_start QN] getNet]] {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    set inst [$iterm getInst]
+    # the scan input of the next flop on the chain is no functional load
+    if {![$iterm isInputSignal] || [is_buffer $inst] || [is_inverter $inst]
+        || [string match spare_* [$inst getName]] || [lsearch -exact $offer_gates $inst] >= 0
+        || ([[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "SI")} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      error "metal change: flop [$inst getName] reads out_start at [pin_name $iterm]"
+    }
+    lappend offer_gates $inst
+  }
+}
+set accept_gate NULL
+foreach gate $offer_gates {
+  dict for {name entry} [polarity_tree [[output_pin $gate] getNet]] {
+    if {[string map {\\ {}} $name] eq "u_interleaver.accept" && [lindex $entry 1] == 1} {
+      set accept_gate $gate
+    }
+  }
+}
+if {$accept_gate eq "NULL"} {
+  error "metal change: none of the [llength $offer_gates] gates that read out_start makes u_interleaver.accept"
+}
+foreach {role inst} [list "write decode" $write_decode "slot decode" $slot_decode \
+    "out_start D gate" $finish_gate "held_low\[0\] D gate" $low_word_gate] {
+  puts "metal change: $role is [$inst getName] ([[$inst getMaster] getName])"
+}
+foreach gate $offer_gates {
+  puts "metal change: out_start is read by [$gate getName] ([[$gate getMaster] getName])"
+}
 
 # core reset: the flop's QN is the reset low, with the copies of both polarities in its tree
 set reset_tree [polarity_tree [[pin $reset_flop QN] getNet]]
@@ -532,32 +649,20 @@ set reset_tree [polarity_tree [[pin $reset_flop QN] getNet]]
 # write strobe of the low page and slot 7, both active low
 set write_tree [polarity_tree [[output_pin $write_decode] getNet]]
 set slot_tree [polarity_tree [[output_pin $slot_decode] getNet]]
-set address_bits {}
-foreach bit {2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
-  lappend address_bits u_reg_bridge.access_addr_$bit
-}
-check_function "write strobe of the low page, active low" [[output_pin $write_decode] getNet] \
-  [concat u_reg_bridge.access_valid u_reg_bridge.access_we [lrange $address_bits 4 end]] {
-    !($q(u_reg_bridge.access_valid) && $q(u_reg_bridge.access_we)
-      && !($q(u_reg_bridge.access_addr_6) || $q(u_reg_bridge.access_addr_7) || $q(u_reg_bridge.access_addr_8)
-        || $q(u_reg_bridge.access_addr_9) || $q(u_reg_bridge.access_addr_10) || $q(u_reg_bridge.access_addr_11)
-        || $q(u_reg_bridge.access_addr_12) || $q(u_reg_bridge.access_addr_13) || $q(u_reg_bridge.access_addr_14)
-        || $q(u_reg_bridge.access_addr_15)))
-  }
-check_function "slot 7 decode, active low" [[output_pin $slot_decode] getNet] [lrange $address_bits 0 3] {
-  !(!$q(u_reg_bridge.access_addr_5) && $q(u_reg_bridge.access_addr_4) && $q(u_reg_bridge.access_addr_3)
-    && $q(u_reg_bridge.access_addr_2))
-}
 
 # write data bit 0, inverted at the flop's QN
 set data_tree [polarity_tree [[pin $write_data QN] getNet]]
 
-# out_start, inverted at the flop's QN, and the two accept gates that read it
+# out_start, inverted at the flop's QN, and every gate that reads it. out_start feeds only the
+# interleaver's accept, so each of these gates computes part of it and takes the held offer.
 set start_tree [polarity_tree [[pin $out_start QN] getNet]]
 set offer_loads {}
-foreach gate [list $accept_gate $merge_accept_gate] {
+foreach gate $offer_gates {
   set found {}
   foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [tree_net $start_tree [[$iterm getNet] getName] 1] ne "NULL"} {
+      error "metal change: [$gate getName] reads out_start without inversion at [pin_name $iterm]"
+    }
     if {[$iterm isInputSignal] && [tree_net $start_tree [[$iterm getNet] getName] 0] ne "NULL"} {
       lappend found $iterm
     }
@@ -575,13 +680,13 @@ dict for {name entry} $accept_tree {
   }
 }
 if {!$accept_found} {
-  error "metal change: _49107_ does not make u_interleaver.accept through an inverter"
+  error "metal change: [$accept_gate getName] does not make u_interleaver.accept through an inverter"
 }
 
 # out_start D: the AND gate of finish_last and the reset, low
 set start_d [pin $out_start D]
 if {[source_gate $start_d] ne $finish_gate} {
-  error "metal change: out_start D is not driven by _87416_"
+  error "metal change: out_start D is not driven by [$finish_gate getName]"
 }
 set reset_inputs 0
 foreach iterm [$finish_gate getITerms] {
@@ -590,13 +695,13 @@ foreach iterm [$finish_gate getITerms] {
   }
 }
 if {![string match AND* [[$finish_gate getMaster] getName]] || $reset_inputs != 1} {
-  error "metal change: _87416_ is not an AND with the core reset, low, on one input"
+  error "metal change: [$finish_gate getName] is not an AND with the core reset, low, on one input"
 }
 
 # held_low[0] D: low_word[0] of the read multiplexer
 set held_d [pin $held_low D]
 if {[source_gate $held_d] ne $low_word_gate} {
-  error "metal change: held_low\[0\] D is not driven by _58718_"
+  error "metal change: held_low\[0\] D is not driven by [$low_word_gate getName]"
 }
 
 
