@@ -34,15 +34,31 @@ description.
 State of the revisions
 ----------------------
 
-Release 1.1 (commit a0c344e) is the signed-off release: runs SO14 and SV14 end SIGNOFF PASS,
-``signoff run --release`` passed on both revisions (runs RL3 and RL4), and one ``make signoff``
-from a clean checkout (run CB2) built the same databases. Release 1.2 is not yet signed off. Its
-build B14 (commit 06399d9) passed the signoff runs of ``ssa`` (SO17) and ``ssa_960`` (SV17) and
-their own checks, and ran the metal change of ``ssa_960_m1`` on B14's 960 MHz database (MC4,
-signoff run SM1); the clean-checkout ``make signoff`` and the release runs of release 1.2 have
-not run (records ``runs/release_1.2.rst``, ``runs/spare_cells.rst`` and
-``runs/metal_change.rst``). The figures, pins and chains described here are those of release
-1.1 unless a paragraph names another release.
+Release 1.2 (commit a97790f) is the signed-off release: one ``make signoff`` from a clean
+checkout (run CB3) built its three revisions and passed their release runs (RL5 to RL7) and own
+checks. Commit 06ea703 mends two faults of its RTL at the ports (next section), and build B15
+lays the three revisions out again from it. Its signoff runs SO18, SV18 and SM2 (``--record``) end SIGNOFF PASS and every own check passes
+(record ``runs/mended_layout.rst``). No clean-checkout ``make signoff`` and no release runs have
+run on it. The figures, pins and chains described here
+are those of release 1.1 unless a paragraph names another release or build.
+
+Changes for integration after release 1.2
+-----------------------------------------
+
+* Output order. Each segment may now leave in any class order whose colour alternates and with
+  any first and last sub-field in each class pass, chosen for the fewest touching pairs by the
+  rule of the specification's "Output order" section. The sequencer sees the same shots in
+  another order than release 1.2 sent for some segments, and a stream recorded from release 1.2
+  is no reference for the mended design.
+* ``SEGMENTS_OUT``. It counts both segments when an empty segment with no marker due is taken in
+  the cycle in which the previous segment's last word is accepted. Release 1.2 counted them once.
+* Netlist and scan chains. The order engine is new, so the netlist, the scan chain order and
+  the timing views change, and test patterns must be generated from B15's netlist. Pins,
+  outline, macros, power grid and spare groups are unchanged.
+* Timing, power and cells of B15: 61,632 placed cells besides the 852 spare cells, 993 of them
+  hold buffers; setup +14.7 ps at SS at 928 MHz (SO18) and +16.6 ps at 960 MHz (SV18, SM2),
+  hold +7.8 ps at FF in each; 84.2 mW at 928 MHz and 85.7 mW at 960 MHz on the workload;
+  ``clk_core`` skew 107.5 ps (limit 108 ps) and latest insertion 403.2 ps at SS.
 
 Changes for integration in release 1.2
 --------------------------------------
@@ -58,7 +74,7 @@ Changes for integration in release 1.2
   ``HOLD_OUTPUT``), which holds the shot output at a segment boundary while the column
   calibrates; the host's procedure is in the section "Output hold for calibration" below.
   ``ssa`` and ``ssa_960`` read 0 at that address.
-* Timing, power and cells of B14 (release candidate, not signed off): 59,833 placed cells
+* Timing, power and cells of B14 (signed off by CB3): 59,833 placed cells
   besides the 852 spare cells, 1,046 of them hold buffers; setup +31.0 ps at SS at 928 MHz
   (SO17) and +10.9 ps at 960 MHz (SV17), hold +6.7 ps at FF in both; 83.8 mW at 928 MHz and
   85.3 mW at 960 MHz on the workload; ``clk_core`` skew 92.6 ps and latest insertion 407.5 ps at

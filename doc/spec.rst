@@ -645,10 +645,10 @@ of 105.8 um2, about 1.4% of the placed cells.
 
    * - Content
      - Utilization
-   * - Design's own cells and macros, from the synthesized netlist
-     - 52.0%
+   * - Design's own cells and macros, from the synthesized netlist (24,980.5 um2)
+     - 52.4%
    * - The same with the spare cells
-     - 52.2%
+     - 52.6%
 
 Spare cells are named ``spare_<group>_<cell>`` (for example ``spare_g12_nand2``). The inputs of
 ``NAND2x1`` and ``AND2x2`` are tied to the group's tie-high cell and every other logic input and

@@ -1,13 +1,16 @@
-Metal-only change ssa_960_m1 (runs MC1 to MC4)
+Metal-only change ssa_960_m1 (runs MC1 to MC5)
 ==============================================
 
 Revision ``ssa_960_m1`` adds register ``CONTROL`` (bit 0 ``HOLD_OUTPUT``) to the 960 MHz revision
 in metal alone. ``eco/m1/metal.tcl`` reads the routed 960 MHz database and its extracted
-parasitics, finds its anchors by name (the flops ``u_segment_control.out_start``,
-``u_reg_file.held_low[0]``, ``u_reg_bridge.access_wdata[0]`` and ``u_core_reset.tail``, and the
-synthesized gates of the write decode, slot decode, accept and read multiplexer), traces every
-connection through repair buffers, and checks the function of each decode net over the
-registers that feed it with the cell functions of the kit's Liberty. It then takes two spare
+parasitics and finds the flops ``u_segment_control.out_start``, ``u_reg_file.held_low[0]``,
+``u_reg_bridge.access_wdata[0]`` and ``u_core_reset.tail`` by name. The gates are found from
+them: the drivers of the two D pins, every gate that reads ``out_start`` (the scan input of the
+next flop on the chain aside), and the write and slot decodes as the only gates within four levels
+of the register bridge's address and strobe flops whose output has the decode's function. The
+function of each decode net is checked over the registers that feed it with the cell functions of
+the kit's Liberty, and every connection is traced through repair buffers. Up to MC4 the gates were
+named by their synthesized names, which a new synthesis does not keep (MC5). It then takes two spare
 groups: one beside the register file for the write decode, the ``CONTROL`` flop and its read
 (OR2, INVx1, AO22, NOR2, SDFH, INVx2, OAI21), and one beside ``out_start`` for the hold of the
 offer (NOR2, AOI21, INVx1, OR2). Three existing nets are cut:
@@ -19,7 +22,7 @@ offer (NOR2, AOI21, INVx1, OR2). Three existing nets are cut:
      - Loads moved to a spare gate
      - Why this net
    * - ``out_start`` (QN) to the accept gates
-     - the two gates that make ``u_interleaver.accept``
+     - the gates that make ``u_interleaver.accept`` (two in every build so far)
      - a registered level that changes once a segment
    * - D of ``out_start``
      - the flop's D, now ``~reset & (finish_last | out_start & hold)``
@@ -190,3 +193,13 @@ mutants 30 of 30 and 20 of 20.
 The own checks of the m1 revision passed in the same ``make signoff`` (four-state simulation on
 the patched RTL, ``check-final``, the layout check against V17, SLVT share, ``clock-tree`` with
 92.6 ps at SS, ``scan-shift-final`` and ``check-views``).
+
+MC5: on the 960 MHz database of build B15
+-----------------------------------------
+
+B15 is laid out from the mended RTL of commit 06ea703, whose netlist has other gate names. The
+script now finds its gates from the flops and by function. It took groups g12 and g18 (12 spare
+cells), cut ``out_start`` to two accept gates (561.9 ps at SS before, 358.2 ps estimated after),
+``out_start`` D (489.3 and 407.3 ps) and ``held_low[0]`` D (142.9 and 59.0 ps), and routed 22
+changed nets with 0 violations in 19.0 min (58.9 um of new wire). Signoff run SM2 ended
+**SIGNOFF PASS** (record ``mended_layout.rst``).

@@ -9,11 +9,13 @@ and estimated parasitics.
 RTL freeze
 ----------
 
-RTL freeze is declared on the RTL of commit 987f648, which no later commit changes, after the
-full signoff run called for no RTL change. The outline is fixed with it at a die of 176.688 x
-280.800 um and a core of 172.368 x 276.480 um, 52.0% of the synthesized area (24,762.3 um2 of
-cells and macros) at an aspect of 1.604. A later RTL change needs a reason from a report, a
-review or a failing test, and coverage runs in CI.
+RTL freeze is declared on the RTL of commit 987f648, after the full signoff run called for no
+RTL change. The outline is fixed with it at a die of 176.688 x 280.800 um and a core of 172.368 x
+276.480 um, 52.0% of the synthesized area (24,762.3 um2 of cells and macros) at an aspect of
+1.604. A later RTL change needs a reason from a report, a review or a failing test, and coverage
+runs in CI. Commit 06ea703 changes the RTL to mend two faults found at the ports (record
+``output_order.rst``). Outline, pins, macros and power grid stay as frozen, and the synthesized
+area is 24,980.5 um2 (52.4%).
 
 Run table
 ---------
@@ -697,7 +699,7 @@ Run table
      -
      - ``output_order.rst``
    * - F4
-     - mended RTL (next commit)
+     - 06ea703
      - signoff lock, design, bench, coverage, mutants: pass, 99.6% lines, 99.1% branches, 29 of
        30 and 19 of 20 mutants
      -
@@ -718,3 +720,36 @@ Run table
      -
      -
      - ``output_order.rst``
+   * - B15, SO18
+     - 06ea703
+     - base layout of the mended RTL from synthesis; signoff run SIGNOFF PASS (28 passed), own
+       checks pass
+     - +14.7 ps (SS)
+     - 0
+     - +7.8 ps (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - 61,632 placed cells, 993 hold buffers, 852 spare
+     - ``mended_layout.rst``
+   * - V18, SV18
+     - 2c79c75
+     - 960 MHz rounds on B15 (first form left five open nets, found by ``lvs``); signoff run
+       SIGNOFF PASS (29 passed), own checks pass
+     - +16.6 ps (SS)
+     - 0
+     - +7.8 ps (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - 120 cells changed (0.19%)
+     - ``mended_layout.rst``
+   * - MC5, SM2
+     - 2c79c75
+     - metal change on V18; signoff run SIGNOFF PASS (29 passed, 0 cells changed, 40 nets
+       routed again), own checks pass
+     - +16.6 ps (SS)
+     - 0
+     - +7.8 ps (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - 12 spare cells used
+     - ``mended_layout.rst``, ``metal_change.rst``
