@@ -189,8 +189,13 @@ until it sees ``reg_ack`` high. ``reg_ack`` is high for exactly one ``clk_reg`` 
 ``reg_rdata`` valid in that cycle. The host may keep ``reg_req`` high in the cycle after
 ``reg_ack``, which starts the next access with the values then present.
 
-Outside resets, ``reg_ack`` comes at the latest in the ``clk_reg`` cycle given below, counting the
-first cycle in which the host presents the request as cycle 1. The figures hold at the rated
+Outside resets, ``reg_ack`` comes at the latest in the ``clk_reg`` cycle given below, counting as
+cycle 1 the first cycle in which the host presents the request or, where that is later, the cycle
+after the eighth ``clk_reg`` edge after the release of either reset (the ninth when a
+synchronizer's first flop goes metastable). Before then the bridge starts no access: after a
+release of ``rst_reg_n`` the register side's reset copy falls at the sixth edge and the bridge
+lets three more edges pass for any old acknowledge to clear, and after a release of ``rst_core_n``
+the bridge's copy of the core reset shows the core running from the seventh edge. The figures hold at the rated
 clocks (``clk_reg`` at 100 MHz, ``clk_core`` at 928 or 960 MHz), because the core's part is
 counted in ``clk_core`` cycles. A request that follows ``reg_ack`` with ``reg_req`` still high is
 sent into ``clk_core`` at the end of cycle 3, once the bridge has seen the previous acknowledge
